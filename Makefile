@@ -14,8 +14,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/imbabura_sic.sdc
 SETUP := flow/setup.tcl flow/yield_rules.tcl
 
-.PHONY: all synth global place picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
-all: place
+.PHONY: all synth global place cts grt route final gds signoff picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
+all: gds
 
 # Each stage reruns only when the content of its inputs changes. A stage's
 # .sum file holds the hashes of its inputs and is rewritten only when they differ.
@@ -47,6 +47,18 @@ $(FLOW)/chains.sum: $(FLOW)/global.sum flow/chains.tcl $(SETUP) FORCE
 	$(stage_sum)
 
 $(FLOW)/placed.sum: $(FLOW)/chains.sum flow/detail_place.tcl $(SETUP) $(SDC) FORCE
+	$(stage_sum)
+
+$(FLOW)/cts.sum: $(FLOW)/placed.sum flow/clock_tree.tcl $(SETUP) $(SDC) FORCE
+	$(stage_sum)
+
+$(FLOW)/grt.sum: $(FLOW)/cts.sum flow/global_route.tcl $(SETUP) $(SDC) FORCE
+	$(stage_sum)
+
+$(FLOW)/routed.sum: $(FLOW)/grt.sum flow/detail_route.tcl $(SETUP) FORCE
+	$(stage_sum)
+
+$(FLOW)/final.sum: $(FLOW)/routed.sum flow/final.tcl $(SETUP) $(SDC) FORCE
 	$(stage_sum)
 
 # synthesis by the stock flow
@@ -81,7 +93,40 @@ $(FLOW)/chains.odb: $(FLOW)/chains.sum $(FLOW)/global.odb
 $(FLOW)/placed.odb: $(FLOW)/placed.sum $(FLOW)/chains.odb
 	$(call run_stage,detail_place,placed)
 
+$(FLOW)/cts.odb: $(FLOW)/cts.sum $(FLOW)/placed.odb
+	$(call run_stage,clock_tree,cts)
+
+$(FLOW)/grt.odb: $(FLOW)/grt.sum $(FLOW)/cts.odb
+	$(call run_stage,global_route,grt)
+
+$(FLOW)/routed.odb: $(FLOW)/routed.sum $(FLOW)/grt.odb
+	$(call run_stage,detail_route,routed)
+
+$(FLOW)/final.odb: $(FLOW)/final.sum $(FLOW)/routed.odb
+	$(call run_stage,final,final)
+
+# GDS, streamed from the final DEF with the kit's cell and memory layouts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_INPUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/gds/$(m).gds)
+LEF_INPUTS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
+
+$(FLOW)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_INPUTS) --reference-dir $(FLOW) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=imbabura_sic -rd in_def=$(FLOW)/final.def -rd in_files="$(GDS_INPUTS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; exit 1)
+
 global: $(FLOW)/chains.odb
+cts: $(FLOW)/cts.odb
+grt: $(FLOW)/grt.odb
+route: $(FLOW)/routed.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
 
 place: $(FLOW)/placed.odb $(FLOW)/placed.png
 
@@ -150,3 +195,12 @@ clean:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# feed points of the IR analysis, from the final database's TopMetal1 straps
+power-sources: $(FLOW)/final.odb
+	SOURCES_ODB=$(FLOW)/final.odb SOURCES_OUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+
+# the committed feed points must be those of the database that is signed off
+check-power-sources: $(FLOW)/final.odb
+	SOURCES_ODB=$(FLOW)/final.odb SOURCES_OUT=$(FLOW)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	cmp $(FLOW)/power_sources.toml signoff/power_sources.toml

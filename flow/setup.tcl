@@ -93,3 +93,29 @@ proc report_unit_slack {file} {
   close $report
   puts [exec cat $file]
 }
+
+# clock arrivals at the registers and at the memories' clock pins
+proc report_clock_arrivals {file} {
+  set report [open $file w]
+  puts $report [format "%-10s %-10s %8s %8s %8s %8s" clock sinks count min_ns mean_ns max_ns]
+  set memory_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+  foreach clock {clk clk_reg} {
+    foreach {kind pins} [list registers [all_registers -clock $clock -edge_triggered -clock_pins] memories [expr {$clock eq "clk" ? $memory_pins : {}}]] {
+      set arrivals {}
+      foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+          lappend arrivals $arrival
+        }
+      }
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      set sorted [lsort -real $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts $report [format "%-10s %-10s %8d %8.3f %8.3f %8.3f" $clock $kind [llength $arrivals] [lindex $sorted 0] $mean [lindex $sorted end]]
+    }
+  }
+  close $report
+  puts [exec cat $file]
+}

@@ -1,11 +1,15 @@
-include = "signoff/imbabura_sic.limits.toml"
+include = ["signoff/imbabura_sic.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# a stage's database can stand in for the final one while working: -D layout=cts
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/$layout.odb"
+gds = "build/flow/$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -1,0 +1,132 @@
+source flow/setup.tcl
+open_stage placed
+
+# clock tree
+# The kit's fanout limit of 8 binds the clock nets too, so leaf clusters take at most 8
+# sinks. Clock nets above the leaves keep to Metal4 and Metal5 (yield rules).
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -balance_levels \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# memory clock branches
+# Each SRAM clock pin moves to the tree buffer nearest to it whose output arrives 1.0 ns
+# before the registers' mean arrival, on the ungated part of the tree. The lead covers
+# the SRAMs' input hold at the slow corner (specification, Memories).
+set block [ord::get_db_block]
+set register_arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]
+set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - 1.0}]
+
+proc ungated {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm A] eq "NULL" || [[$inst getMaster] findMTerm X] eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+  if {abs($arrival - $target) < 0.2 && [ungated $inst]} {
+    lappend branches $inst
+  }
+}
+puts "memory clock target [format %.3f $target] ns, [llength $branches] branch buffers"
+
+set old_nets {}
+foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  set clock_pin [[sta::sta_to_db_inst $memory] findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] found x y
+  set best ""
+  foreach inst $branches {
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  lappend old_nets [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [[[lindex $best 1] findITerm X] getNet]
+  puts "[get_full_name $memory] clocked from [[lindex $best 1] getName], [format %.0f [expr {[lindex $best 0] / 1000.0}]] um away"
+}
+
+# tree buffers that drove only SRAMs have no load left
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
+# constraints with the tree built
+# The memories' ideal early latency gives way to the tree's own, and the port budgets
+# count from the registers' mean arrival.
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# legalization of the tree's buffers
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals build/flow/cts_arrivals.rpt
+
+# timing repair at both corners
+repair_design
+# Setup repair is bounded here: the RTL's long stages are the cause of most misses, and
+# hold repair must not wait on them.
+repair_timing -setup -setup_margin 0.05 -repair_tns 10 -max_passes 200
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# timing with the tree, placement wires
+check_constraints
+estimate_parasitics -placement
+set report build/flow/cts_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [exec grep "^worst slack\\|^tns" $report]
+report_unit_slack build/flow/cts_units.rpt
+report_clock_arrivals build/flow/cts_arrivals.rpt
+report_design_area
+
+write_db build/flow/cts.odb

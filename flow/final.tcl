@@ -1,0 +1,29 @@
+source flow/setup.tcl
+open_stage routed
+
+# filler
+# Fill cells only: decap cells would need routing space around them.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# hand-off views of the layout; the GDS is streamed from the DEF
+write_db build/flow/final.odb
+write_def build/flow/final.def
+write_verilog build/flow/final.v
+write_verilog -include_pwr_gnd build/flow/final_pg.v
+
+# timing with extracted parasitics
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/final.spef
+read_spef build/flow/final.spef
+set report build/flow/final_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+puts [exec grep "^worst slack\\|^tns" $report]
+report_unit_slack build/flow/final_units.rpt
+report_design_area

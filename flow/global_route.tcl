@@ -1,0 +1,43 @@
+source flow/setup.tcl
+open_stage cts
+
+# routing resources
+# Metal2 is the cells' pin layer and fills first; its adjustment keeps room for pin
+# access, which shortens detailed routing. The reserved Metal5 tracks are obstructions
+# already, so Metal5 carries no extra adjustment.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file build/flow/congestion.rpt \
+  -critical_nets_percentage 10 \
+  -allow_congestion \
+  -verbose
+
+# antennas
+# Diodes go in before detailed routing, so that the router connects them in one pass.
+estimate_parasitics -global_routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement -verbose
+global_connect
+
+# timing with global-route parasitics
+check_constraints
+estimate_parasitics -global_routing
+set report build/flow/grt_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -digits 3 >> $report
+puts [exec grep "^worst slack\\|^tns" $report]
+report_unit_slack build/flow/grt_units.rpt
+
+write_guides build/flow/route.guide
+write_db build/flow/grt.odb

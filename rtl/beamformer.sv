@@ -23,19 +23,20 @@ module beamformer (
   output logic [39:0]  sym_data
 );
 
-  localparam int STAGES = 19;
+  localparam int STAGES = 22;
   localparam int TAG_MOVE = 7;
-  localparam int ACC_FIRST = 1;
-  localparam int ACC_LAST = 8;
-  localparam int GAIN_FIRST = 9;
-  localparam int GAIN_Q_FIRST = 13;
-  localparam int SUM_I_FIRST = 10;
-  localparam int SUM_I_LAST = 13;
-  localparam int SUM_Q_FIRST = 14;
-  localparam int SUM_Q_LAST = 17;
+  localparam int ACC_FIRST = 2;
+  localparam int ACC_LAST = 9;
+  localparam int GAIN_LOAD = 10;
+  localparam int GAIN_FIRST = 11;
+  localparam int GAIN_Q_FIRST = 15;
+  localparam int SUM_I_FIRST = 11;
+  localparam int SUM_I_LAST = 14;
+  localparam int SUM_Q_FIRST = 15;
+  localparam int SUM_Q_LAST = 18;
   localparam int OUTPUT_TAG = 15;
-  localparam int I_DONE = 14;
-  localparam int Q_DONE = 18;
+  localparam int I_DONE = 17;
+  localparam int Q_DONE = 21;
 
   logic               weights_gclk;
   logic               snapshot_gclk;
@@ -45,7 +46,6 @@ module beamformer (
 
   logic [STAGES-1:0]  stage;
   logic [2:0]         element;
-  logic [2:0]         weight_index;
   logic [191:0]       x;
   logic [23:0]        x_element;
   logic [9:0]         mac_tag;
@@ -61,32 +61,51 @@ module beamformer (
   logic signed [11:0] operand_c;
   logic signed [12:0] operand_dc;
   logic signed [12:0] operand_cd;
-  logic signed [22:0] k1_high;
-  logic signed [22:0] k1_low;
-  logic signed [22:0] k2_high;
-  logic signed [22:0] k2_low;
-  logic signed [22:0] k3_high;
-  logic signed [22:0] k3_low;
-  logic [31:0]        acc_base_i;
-  logic [31:0]        acc_base_q;
+  logic [31:0]        k1_sum_next;
+  logic [31:0]        k1_carry_next;
+  logic [31:0]        k2_sum_next;
+  logic [31:0]        k2_carry_next;
+  logic [31:0]        k3_sum_next;
+  logic [31:0]        k3_carry_next;
+  logic [31:0]        k1_sum;
+  logic [31:0]        k1_carry;
+  logic [31:0]        k2_sum;
+  logic [31:0]        k2_carry;
+  logic [31:0]        k3_sum;
+  logic [31:0]        k3_carry;
   logic [31:0]        save_i [3];
   logic [31:0]        carry_i [3];
   logic [31:0]        save_q [3];
   logic [31:0]        carry_q [3];
-  logic signed [31:0] acc_i;
-  logic signed [31:0] acc_q;
-  logic signed [31:0] acc_next_i;
-  logic signed [31:0] acc_next_q;
+  logic [31:0]        acc_sum_i;
+  logic [31:0]        acc_carry_i;
+  logic [31:0]        acc_sum_q;
+  logic [31:0]        acc_carry_q;
+  logic [31:0]        acc_base_sum_i;
+  logic [31:0]        acc_base_carry_i;
+  logic [31:0]        acc_base_sum_q;
+  logic [31:0]        acc_base_carry_q;
 
   logic signed [31:0] gain_i;
   logic signed [31:0] gain_q;
   logic [1:0]         chunk;
   logic [1:0]         chunk_next;
   logic [4:0]         gain_factor;
-  logic signed [37:0] partial;
   logic [50:0]        rounding_term;
+  logic [50:0]        piece_sum;
+  logic [50:0]        piece_carry;
+  logic [50:0]        sum_base_save;
+  logic [50:0]        sum_base_carry;
+  logic [50:0]        merge_save;
+  logic [50:0]        merge_carry;
   logic [50:0]        sum_save;
   logic [50:0]        sum_carry;
+  logic [50:0]        sum_save_next;
+  logic [50:0]        sum_carry_next;
+  logic [25:0]        low_sum;
+  logic               low_carry;
+  logic [24:0]        high_save;
+  logic [24:0]        high_carry;
   logic               rounding;
   logic [5:0]         rounding_position;
   logic signed [50:0] sum;
@@ -138,7 +157,7 @@ module beamformer (
     end else begin
       stage <= {stage[STAGES-2:0], snapshot_valid};
       if (snapshot_valid) begin
-        element <= 3'd1;
+        element <= '0;
       end else begin
         element <= element + 3'd1;
       end
@@ -158,12 +177,10 @@ module beamformer (
     mac_tag <= {slot_user, snapshot_index};
   end
 
-  // operands, element 0 straight from the arriving word
-  assign weight_index = snapshot_valid ? 3'd0 : element;
-  assign x_element = snapshot_valid ? snapshot_data[23:0] : x[24*element +: 24];
-
-  assign weight_i = weight[32*weight_index+16 +: 16];
-  assign weight_q = weight[32*weight_index +: 16];
+  // operands, one element per cycle from the registered word
+  assign x_element = x[24*element +: 24];
+  assign weight_i = weight[32*element+16 +: 16];
+  assign weight_q = weight[32*element +: 16];
   assign x_i = x_element[23:12];
   assign x_q = x_element[11:0];
 
@@ -178,43 +195,89 @@ module beamformer (
     operand_cd <= 13'(x_i) + 13'(x_q);
   end
 
-  // each product in two halves of its narrow operand
+  // products as carry-save rows
+  engine_product_tree #(
+    .A_WIDTH  (17),
+    .B_WIDTH  (12),
+    .PRODUCTS (1),
+    .WIDTH    (32)
+  ) u_k1_tree (
+    .a      (operand_ab),
+    .b      (operand_c),
+    .negate (1'b0),
+    .addend ('0),
+    .sum    (k1_sum_next),
+    .carry  (k1_carry_next)
+  );
+
+  engine_product_tree #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (13),
+    .PRODUCTS (1),
+    .WIDTH    (32)
+  ) u_k2_tree (
+    .a      (operand_a),
+    .b      (operand_dc),
+    .negate (1'b0),
+    .addend ('0),
+    .sum    (k2_sum_next),
+    .carry  (k2_carry_next)
+  );
+
+  engine_product_tree #(
+    .A_WIDTH  (16),
+    .B_WIDTH  (13),
+    .PRODUCTS (1),
+    .WIDTH    (32)
+  ) u_k3_tree (
+    .a      (operand_b),
+    .b      (operand_cd),
+    .negate (1'b0),
+    .addend ('0),
+    .sum    (k3_sum_next),
+    .carry  (k3_carry_next)
+  );
+
   always_ff @(posedge clk) begin
-    k1_high <= operand_ab * $signed(operand_c[11:6]);
-    k1_low <= operand_ab * $signed({1'b0, operand_c[5:0]});
-    k2_high <= operand_a * $signed(operand_dc[12:6]);
-    k2_low <= operand_a * $signed({1'b0, operand_dc[5:0]});
-    k3_high <= operand_b * $signed(operand_cd[12:6]);
-    k3_low <= operand_b * $signed({1'b0, operand_cd[5:0]});
+    k1_sum <= k1_sum_next;
+    k1_carry <= k1_carry_next;
+    k2_sum <= k2_sum_next;
+    k2_carry <= k2_carry_next;
+    k3_sum <= k3_sum_next;
+    k3_carry <= k3_carry_next;
   end
 
-  // accumulate in carry-save form with one carry-propagate add
-  assign acc_base_i = stage[ACC_FIRST] ? '0 : acc_i;
-  assign acc_base_q = stage[ACC_FIRST] ? '0 : acc_q;
+  // accumulate in carry-save form
+  assign acc_base_sum_i = stage[ACC_FIRST] ? '0 : acc_sum_i;
+  assign acc_base_carry_i = stage[ACC_FIRST] ? '0 : acc_carry_i;
+  assign acc_base_sum_q = stage[ACC_FIRST] ? '0 : acc_sum_q;
+  assign acc_base_carry_q = stage[ACC_FIRST] ? '0 : acc_carry_q;
 
   always_comb begin
-    {carry_i[0], save_i[0]} = compress(acc_base_i, 32'(k1_high) <<< 6, 32'(k1_low));
-    {carry_i[1], save_i[1]} = compress(save_i[0], carry_i[0], 32'(k3_high) <<< 6);
-    {carry_i[2], save_i[2]} = compress(save_i[1], carry_i[1], 32'(k3_low));
-    {carry_q[0], save_q[0]} = compress(acc_base_q, 32'(k1_high) <<< 6, 32'(k1_low));
-    {carry_q[1], save_q[1]} = compress(save_q[0], carry_q[0], 32'(k2_high) <<< 6);
-    {carry_q[2], save_q[2]} = compress(save_q[1], carry_q[1], 32'(k2_low));
-    acc_next_i = save_i[2] + carry_i[2];
-    acc_next_q = save_q[2] + carry_q[2];
+    {carry_i[0], save_i[0]} = compress(acc_base_sum_i, acc_base_carry_i, k1_sum);
+    {carry_i[1], save_i[1]} = compress(k1_carry, k3_sum, k3_carry);
+    {carry_i[2], save_i[2]} = compress(save_i[0], carry_i[0], save_i[1]);
+    {carry_q[0], save_q[0]} = compress(acc_base_sum_q, acc_base_carry_q, k1_sum);
+    {carry_q[1], save_q[1]} = compress(k1_carry, k2_sum, k2_carry);
+    {carry_q[2], save_q[2]} = compress(save_q[0], carry_q[0], save_q[1]);
   end
 
   always_ff @(posedge clk) begin
-    acc_i <= acc_next_i;
-    acc_q <= acc_next_q;
-    if (stage[ACC_LAST]) begin
-      gain_i <= acc_next_i;
-      gain_q <= acc_next_q;
+    {acc_carry_i, acc_sum_i} <= compress(save_i[2], carry_i[2], carry_i[1]);
+    {acc_carry_q, acc_sum_q} <= compress(save_q[2], carry_q[2], carry_q[1]);
+  end
+
+  // the one carry-propagate add of the accumulation, then Q waits while I takes the gain
+  always_ff @(posedge clk) begin
+    if (stage[GAIN_LOAD]) begin
+      gain_i <= acc_sum_i + acc_carry_i;
+      gain_q <= acc_sum_q + acc_carry_q;
     end else if (stage[GAIN_Q_FIRST - 1]) begin
       gain_i <= gain_q;
     end
   end
 
-  // gain, acc * rs in five-bit pieces of rs from the top, I then Q, one 32 x 6 multiply per cycle
+  // gain, acc * rs in five-bit pieces of rs from the top, I then Q, one 32 x 6 product per cycle
   assign chunk_next = stage[GAIN_FIRST - 1] ? 2'd0 : chunk + 2'd1;
 
   always_ff @(posedge clk) begin
@@ -228,16 +291,38 @@ module beamformer (
 
   // the rounding bit, only for a right shift, joins the last piece
   assign rounding_term = rounding && (stage[SUM_I_LAST] || stage[SUM_Q_LAST]) ? 51'd1 << rounding_position : '0;
-  assign {sum_carry, sum_save} = compress_sum(sum <<< 5, 51'(partial), rounding_term);
+
+  engine_product_tree #(
+    .A_WIDTH  (32),
+    .B_WIDTH  (6),
+    .PRODUCTS (1),
+    .WIDTH    (51)
+  ) u_gain_tree (
+    .a      (gain_i),
+    .b      ({1'b0, gain_factor}),
+    .negate (1'b0),
+    .addend (rounding_term),
+    .sum    (piece_sum),
+    .carry  (piece_carry)
+  );
+
+  // the sum stays in carry-save form across the pieces
+  assign sum_base_save = stage[SUM_I_FIRST] || stage[SUM_Q_FIRST] ? '0 : sum_save << 5;
+  assign sum_base_carry = stage[SUM_I_FIRST] || stage[SUM_Q_FIRST] ? '0 : sum_carry << 5;
+  assign {merge_carry, merge_save} = compress_sum(piece_sum, piece_carry, sum_base_save);
+  assign {sum_carry_next, sum_save_next} = compress_sum(merge_save, merge_carry, sum_base_carry);
 
   always_ff @(posedge clk) begin
-    partial <= gain_i * $signed({1'b0, gain_factor});
+    sum_save <= sum_save_next;
+    sum_carry <= sum_carry_next;
+  end
 
-    if (stage[SUM_I_FIRST] || stage[SUM_Q_FIRST]) begin
-      sum <= 51'(partial);
-    end else begin
-      sum <= sum_save + sum_carry;
-    end
+  // final add over two stages, low half first
+  always_ff @(posedge clk) begin
+    {low_carry, low_sum} <= 27'(sum_save[25:0]) + 27'(sum_carry[25:0]);
+    high_save <= sum_save[50:26];
+    high_carry <= sum_carry[50:26];
+    sum <= {high_save + high_carry + 25'(low_carry), low_sum};
   end
 
   // the result fits when the sum bits above it all equal the sign; a negative shy

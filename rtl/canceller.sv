@@ -35,12 +35,17 @@ module canceller (
 
   localparam int ELEMENTS = 8;
   localparam int ZD_WIDTH = 23;
-  localparam int PIPE = 31;
+  localparam int PIPE = 39;
   localparam int DATA_ARRIVES = 2;
-  localparam int REREAD = 20;
-  localparam int DECIDE = 22;
-  localparam int FIRST_ELEMENT = 23;
-  localparam int LAST_ELEMENT = 30;
+  localparam int REREAD = 24;
+  localparam int DECIDE = 25;
+  localparam int LOOKUP_FIRST = 25;
+  localparam int LOOKUP_LAST = 32;
+  localparam int FIRST_ELEMENT = 27;
+  localparam int LAST_ELEMENT = 34;
+  localparam int ZD_FIRST = 29;
+  localparam int ZD_LAST = 36;
+  localparam int DIVIDE_FIRST = 38;
 
   localparam logic [1:0] BPSK = 2'd0;
   localparam logic [1:0] QAM16 = 2'd2;
@@ -53,7 +58,10 @@ module canceller (
   logic [3:0]          component_next;
   logic signed [11:0]  channel_component;
   logic                product_valid;
-  logic signed [24:0]  product;
+  logic [24:0]         product_sum;
+  logic [24:0]         product_carry;
+  logic [24:0]         product_sum_next;
+  logic [24:0]         product_carry_next;
   logic signed [15:0]  g_component;
   logic [255:0]        g;
 
@@ -66,11 +74,17 @@ module canceller (
   logic signed [2:0]   value_q;
   logic signed [2:0]   d_i;
   logic signed [2:0]   d_q;
+  logic signed [2:0]   term_d_i;
+  logic signed [2:0]   term_d_q;
 
+  logic [4:0]          energy_step;
+  logic                looking_up;
   logic                processing;
+  logic                accumulating;
   logic                first_snapshot;
+  logic                word_first;
+  logic                slot_written;
   logic [2:0]          element;
-  logic [2:0]          element_index;
   logic signed [15:0]  g_next_i;
   logic signed [15:0]  g_next_q;
   logic signed [17:0]  g3_i;
@@ -94,14 +108,30 @@ module canceller (
   logic                single_q;
   logic                triple_i;
   logic                triple_q;
+  logic                term_single_i;
+  logic                term_single_q;
+  logic                term_triple_i;
+  logic                term_triple_q;
   logic [45:0]         regen_vectors_i;
   logic [45:0]         regen_vectors_q;
-  logic signed [14:0]  remove_i;
-  logic signed [14:0]  remove_q;
+  logic signed [14:0]  regen_i;
+  logic signed [14:0]  regen_q;
+  logic signed [12:0]  remove_i;
+  logic signed [12:0]  remove_q;
+  logic                remove_high_i;
+  logic                remove_high_q;
+  logic                remove_low_i;
+  logic                remove_low_q;
   logic [11:0]         cancelled_i;
   logic [11:0]         cancelled_q;
-  logic [45:0]         term_vectors_i [4];
-  logic [45:0]         term_vectors_q [4];
+  logic [23:0]         x_delayed;
+  logic signed [11:0]  x_delayed_i;
+  logic signed [11:0]  x_delayed_q;
+  logic [45:0]         term_vectors_i [3];
+  logic [45:0]         term_vectors_q [3];
+  logic [15:0]         term_i;
+  logic [15:0]         term_q;
+  logic                term_first;
   logic [22:0]         zd_next_i;
   logic [22:0]         zd_next_q;
   logic [ELEMENTS*2*ZD_WIDTH-1:0] zd;
@@ -115,8 +145,14 @@ module canceller (
   logic                divide_step;
   logic [2:0]          divide_element;
   logic                k_pending;
+  logic signed [22:0]  zd_source_i;
+  logic signed [22:0]  zd_source_q;
   logic signed [28:0]  numerator_i;
   logic signed [28:0]  numerator_q;
+  logic                negative_i;
+  logic                negative_q;
+  logic                dividend_negative_i;
+  logic                dividend_negative_q;
   logic [27:0]         dividend_i;
   logic [27:0]         dividend_q;
   logic [13:0]         divisor;
@@ -200,10 +236,26 @@ module canceller (
       amplitude <= user_amplitude;
     end
     channel_component <= user_channel[12*component_next +: 12];
-    product <= $signed({1'b0, amplitude}) * channel_component;
+    product_sum <= product_sum_next;
+    product_carry <= product_carry_next;
   end
 
-  assign g_component = saturate_16(21'((product + 25'sd8) >>> 4));
+  // a h as carry-save rows with the rounding 8, added in the next stage
+  engine_product_tree #(
+    .A_WIDTH  (13),
+    .B_WIDTH  (12),
+    .PRODUCTS (1),
+    .WIDTH    (25)
+  ) u_product_tree (
+    .a      ({1'b0, amplitude}),
+    .b      (channel_component),
+    .negate (1'b0),
+    .addend (25'd8),
+    .sum    (product_sum_next),
+    .carry  (product_carry_next)
+  );
+
+  assign g_component = saturate_16(21'($signed(product_sum + product_carry) >>> 4));
 
   // slot pipeline, pipe[k] is high in the (k+1)-th cycle after symbol_start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -268,6 +320,15 @@ module canceller (
     return y[12] ? -3'sd1 : 3'sd1;
   endfunction
 
+  function automatic logic [3:0] square(input logic signed [2:0] value);
+    if (value == 3'sd3 || value == -3'sd3) begin
+      return 4'd9;
+    end else if (value == 3'sd0) begin
+      return 4'd0;
+    end
+    return 4'd1;
+  endfunction
+
   always_comb begin
     value_i = decide(y_i, modulation);
     value_q = modulation == BPSK ? 3'sd0 : decide(y_q, modulation);
@@ -279,10 +340,12 @@ module canceller (
     if (pipe[DECIDE]) begin
       d_i <= value_i;
       d_q <= value_q;
+      energy_step <= 5'(square(value_i)) + 5'(square(value_q));
     end
   end
 
-  // cancellation, one element per cycle; element 0 comes straight from the reread word.
+  // cancellation, one element per cycle from the reread word; element 0 comes straight
+  // from the read data. g d is formed a cycle ahead of its element.
   // a negative weight inverts its operand and the +1 of every inversion goes into a
   // constant operand, so each sum needs only one carry-propagate add
   function automatic logic [22:0] part(input logic [22:0] value, input logic select, input logic negative);
@@ -295,17 +358,29 @@ module canceller (
     return {majority, 1'b0, a ^ b ^ c};
   endfunction
 
+  assign looking_up = |pipe[LOOKUP_LAST:LOOKUP_FIRST];
   assign processing = |pipe[LAST_ELEMENT:FIRST_ELEMENT];
+  assign accumulating = |pipe[ZD_LAST:ZD_FIRST];
   assign first_snapshot = write_index == 8'd0;
-  assign element_index = dividing ? 3'd0 : element + 3'(processing);
   assign x_element = pipe[FIRST_ELEMENT] ? proc_rdata[23:0] : xw[23:0];
   assign x_rest = pipe[FIRST_ELEMENT] ? proc_rdata[191:24] : xw[191:24];
   assign x_i = x_element[23:12];
   assign x_q = x_element[11:0];
-  assign g_next_i = g[32*element_index+16 +: 16];
-  assign g_next_q = g[32*element_index +: 16];
+  assign g_next_i = g[32*element+16 +: 16];
+  assign g_next_q = g[32*element +: 16];
 
-  // g of the next element, with 3g ready for the decision scaling
+  // g of the next element, with 3g ready for the decision scaling; between slots the
+  // counter rests at element 0, which the channel estimate reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element <= '0;
+    end else if (!enable) begin
+      element <= '0;
+    end else if (looking_up) begin
+      element <= element + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     g_i <= g_next_i;
     g_q <= g_next_q;
@@ -318,7 +393,7 @@ module canceller (
   assign triple_i = d_i == 3'sd3 || d_i == -3'sd3;
   assign triple_q = d_q == 3'sd3 || d_q == -3'sd3;
 
-  // x' = sat(x - rnd(g d, 4)); the rounding 8 shares the constant operand
+  // rnd(g d, 4); the rounding 8 shares the constant operand
   always_comb begin
     regen_vectors_i = compress(part(triple_i ? 23'(g3_i) : 23'(g_i), single_i, d_i[2]),
                                part(triple_q ? 23'(g3_q) : 23'(g_q), single_q, !d_q[2]),
@@ -326,42 +401,35 @@ module canceller (
     regen_vectors_q = compress(part(triple_q ? 23'(g3_i) : 23'(g_i), single_q, d_q[2]),
                                part(triple_i ? 23'(g3_q) : 23'(g_q), single_i, d_i[2]),
                                {19'd0, 1'b1, 1'b0, d_q[2] && d_i[2], d_q[2] ^ d_i[2]});
-    remove_i = 15'((regen_vectors_i[45:23] + regen_vectors_i[22:0]) >> 4);
-    remove_q = 15'((regen_vectors_q[45:23] + regen_vectors_q[22:0]) >> 4);
-    cancelled_i = saturate_12(17'(x_i) - 17'(remove_i));
-    cancelled_q = saturate_12(17'(x_q) - 17'(remove_q));
+    regen_i = 15'((regen_vectors_i[45:23] + regen_vectors_i[22:0]) >> 4);
+    regen_q = 15'((regen_vectors_q[45:23] + regen_vectors_q[22:0]) >> 4);
   end
 
-  // zd + conj(d) x over six operands, three carry-save levels
+  // a value to remove beyond 13 bits saturates any 12-bit element, so only its direction is kept
+  always_ff @(posedge clk) begin
+    remove_i <= 13'(regen_i);
+    remove_q <= 13'(regen_q);
+    remove_high_i <= regen_i > 15'sd4095;
+    remove_high_q <= regen_q > 15'sd4095;
+    remove_low_i <= regen_i < -15'sd4096;
+    remove_low_q <= regen_q < -15'sd4096;
+  end
+
+  // x' = sat(x - rnd(g d, 4))
   always_comb begin
-    term_vectors_i[0] = compress(zd_base_i,
-                                 part(23'(x_i), single_i, d_i[2]),
-                                 part(23'(x_i) << 1, triple_i, d_i[2]));
-    term_vectors_i[1] = compress(part(23'(x_q), single_q, d_q[2]),
-                                 part(23'(x_q) << 1, triple_q, d_q[2]),
-                                 {20'd0, d_i[2] && d_q[2], d_i[2] ^ d_q[2], 1'b0});
-    term_vectors_i[2] = compress(term_vectors_i[0][22:0], term_vectors_i[0][45:23], term_vectors_i[1][22:0]);
-    term_vectors_i[3] = compress(term_vectors_i[2][22:0], term_vectors_i[2][45:23], term_vectors_i[1][45:23]);
-    zd_next_i = term_vectors_i[3][22:0] + term_vectors_i[3][45:23];
-
-    term_vectors_q[0] = compress(zd_base_q,
-                                 part(23'(x_q), single_i, d_i[2]),
-                                 part(23'(x_q) << 1, triple_i, d_i[2]));
-    term_vectors_q[1] = compress(part(23'(x_i), single_q, !d_q[2]),
-                                 part(23'(x_i) << 1, triple_q, !d_q[2]),
-                                 {20'd0, d_i[2] && !d_q[2], d_i[2] ^ !d_q[2], 1'b0});
-    term_vectors_q[2] = compress(term_vectors_q[0][22:0], term_vectors_q[0][45:23], term_vectors_q[1][22:0]);
-    term_vectors_q[3] = compress(term_vectors_q[2][22:0], term_vectors_q[2][45:23], term_vectors_q[1][45:23]);
-    zd_next_q = term_vectors_q[3][22:0] + term_vectors_q[3][45:23];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      element <= '0;
-    end else if (!enable) begin
-      element <= '0;
-    end else if (processing) begin
-      element <= element + 3'd1;
+    if (remove_high_i) begin
+      cancelled_i = 12'h800;
+    end else if (remove_low_i) begin
+      cancelled_i = 12'h7FF;
+    end else begin
+      cancelled_i = saturate_12(17'(x_i) - 17'(remove_i));
+    end
+    if (remove_high_q) begin
+      cancelled_q = 12'h800;
+    end else if (remove_low_q) begin
+      cancelled_q = 12'h7FF;
+    end else begin
+      cancelled_q = saturate_12(17'(x_q) - 17'(remove_q));
     end
   end
 
@@ -374,9 +442,48 @@ module canceller (
 
   always_ff @(posedge word_gclk) begin
     xw <= {cancelled_i, cancelled_q, x_rest};
+    x_delayed <= x_element;
   end
 
   assign proc_wdata = xw;
+
+  // conj(d) x of the element cancelled a cycle before, over five operands; the next
+  // snapshot's decisions arrive before the last two, so the term keeps its own copy
+  assign x_delayed_i = x_delayed[23:12];
+  assign x_delayed_q = x_delayed[11:0];
+  assign term_single_i = term_d_i != 3'sd0;
+  assign term_single_q = term_d_q != 3'sd0;
+  assign term_triple_i = term_d_i == 3'sd3 || term_d_i == -3'sd3;
+  assign term_triple_q = term_d_q == 3'sd3 || term_d_q == -3'sd3;
+
+  always_comb begin
+    term_vectors_i[0] = compress(part(23'(x_delayed_i), term_single_i, term_d_i[2]),
+                                 part(23'(x_delayed_i) << 1, term_triple_i, term_d_i[2]),
+                                 part(23'(x_delayed_q), term_single_q, term_d_q[2]));
+    term_vectors_i[1] = compress(term_vectors_i[0][22:0],
+                                 part(23'(x_delayed_q) << 1, term_triple_q, term_d_q[2]),
+                                 {20'd0, term_d_i[2] && term_d_q[2], term_d_i[2] ^ term_d_q[2], 1'b0});
+    term_vectors_i[2] = compress(term_vectors_i[1][22:0], term_vectors_i[1][45:23], term_vectors_i[0][45:23]);
+
+    term_vectors_q[0] = compress(part(23'(x_delayed_q), term_single_i, term_d_i[2]),
+                                 part(23'(x_delayed_q) << 1, term_triple_i, term_d_i[2]),
+                                 part(23'(x_delayed_i), term_single_q, !term_d_q[2]));
+    term_vectors_q[1] = compress(term_vectors_q[0][22:0],
+                                 part(23'(x_delayed_i) << 1, term_triple_q, !term_d_q[2]),
+                                 {20'd0, term_d_i[2] && !term_d_q[2], term_d_i[2] ^ !term_d_q[2], 1'b0});
+    term_vectors_q[2] = compress(term_vectors_q[1][22:0], term_vectors_q[1][45:23], term_vectors_q[0][45:23]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pipe[FIRST_ELEMENT]) begin
+      word_first <= first_snapshot;
+      term_d_i <= d_i;
+      term_d_q <= d_q;
+    end
+    term_i <= 16'(term_vectors_i[2][22:0] + term_vectors_i[2][45:23]);
+    term_q <= 16'(term_vectors_q[2][22:0] + term_vectors_q[2][45:23]);
+    term_first <= word_first;
+  end
 
   // g takes the components of a h, Q first; after the slot, ec(j) = sat(g(j) - zc(j)) replaces
   // g(j) from the bottom for the correction pass, Q and then I in the two cycles after the
@@ -395,12 +502,14 @@ module canceller (
   // decision correlation zd rotates by one element per cycle; the slot's first snapshot starts it from zero
   assign zd_i = zd[2*ZD_WIDTH-1:ZD_WIDTH];
   assign zd_q = zd[ZD_WIDTH-1:0];
-  assign zd_base_i = first_snapshot ? '0 : zd_i;
-  assign zd_base_q = first_snapshot ? '0 : zd_q;
+  assign zd_base_i = term_first ? '0 : zd_i;
+  assign zd_base_q = term_first ? '0 : zd_q;
+  assign zd_next_i = zd_base_i + ZD_WIDTH'($signed(term_i));
+  assign zd_next_q = zd_base_q + ZD_WIDTH'($signed(term_q));
 
   clock_gate u_correlation_gate (
     .clk         (clk),
-    .enable      (processing || divide_step),
+    .enable      (accumulating || divide_step),
     .test_enable (test_enable),
     .gclk        (correlation_gclk)
   );
@@ -415,21 +524,36 @@ module canceller (
 
   always_ff @(posedge clk) begin
     if (pipe[FIRST_ELEMENT]) begin
-      energy <= (first_snapshot ? '0 : energy) + 13'(d_i) * 13'(d_i) + 13'(d_q) * 13'(d_q);
+      energy <= (first_snapshot ? '0 : energy) + 13'(energy_step);
     end
   end
 
   // channel estimate after the slot's last write
-  assign numerator_i = (29'(zd_i) <<< 5) + 29'(energy);
-  assign numerator_q = (29'(zd_q) <<< 5) + 29'(energy);
+  // The dividends are registered twice, so they are formed ahead of their start: from the
+  // bottom of zd before the first start, and from the element above it while a division runs.
+  assign zd_source_i = divide_wait ? zd[3*ZD_WIDTH +: ZD_WIDTH] : zd_i;
+  assign zd_source_q = divide_wait ? zd[2*ZD_WIDTH +: ZD_WIDTH] : zd_q;
   assign divisor = {energy, 1'b0};
-  assign dividend_i = numerator_i[28] ? 28'(-numerator_i + 29'(divisor) - 29'd1) : numerator_i[27:0];
-  assign dividend_q = numerator_q[28] ? 28'(-numerator_q + 29'(divisor) - 29'd1) : numerator_q[27:0];
+
+  always_ff @(posedge clk) begin
+    numerator_i <= (29'(zd_source_i) <<< 5) + 29'(energy);
+    numerator_q <= (29'(zd_source_q) <<< 5) + 29'(energy);
+    dividend_i <= numerator_i[28] ? 28'(~numerator_i + 29'(divisor)) : numerator_i[27:0];
+    dividend_q <= numerator_q[28] ? 28'(~numerator_q + 29'(divisor)) : numerator_q[27:0];
+    dividend_negative_i <= numerator_i[28];
+    dividend_negative_q <= numerator_q[28];
+    if (divide_start) begin
+      negative_i <= dividend_negative_i;
+      negative_q <= dividend_negative_q;
+    end
+  end
+
   assign divide_step = dividing && divide_wait && !busy_i && !busy_q;
   assign k_dividend = 49'd1 << (6'd42 + {3'd0, load_sel, 1'b0});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot_written <= 1'b0;
       dividing <= 1'b0;
       divide_start <= 1'b0;
       divide_wait <= 1'b0;
@@ -437,6 +561,7 @@ module canceller (
       k_pending <= 1'b0;
       vectors_ready <= 1'b0;
     end else if (!enable) begin
+      slot_written <= 1'b0;
       dividing <= 1'b0;
       divide_start <= 1'b0;
       divide_wait <= 1'b0;
@@ -447,7 +572,10 @@ module canceller (
       if (symbol_start && symbol_index == 8'd0) begin
         vectors_ready <= 1'b0;
       end
-      if (pipe[LAST_ELEMENT] && write_index == 8'd255) begin
+      if (pipe[LAST_ELEMENT]) begin
+        slot_written <= write_index == 8'd255;
+      end
+      if (pipe[DIVIDE_FIRST] && slot_written) begin
         dividing <= 1'b1;
         divide_start <= 1'b1;
         divide_element <= '0;
@@ -517,9 +645,8 @@ module canceller (
     .overflow (overflow_k)
   );
 
-  // the sign of the numerator is read from the element still at the bottom of zd
-  assign zc_i = quotient_value(numerator_i[28], overflow_i, quotient_i);
-  assign zc_q = quotient_value(numerator_q[28], overflow_q, quotient_q);
+  assign zc_i = quotient_value(negative_i, overflow_i, quotient_i);
+  assign zc_q = quotient_value(negative_q, overflow_q, quotient_q);
   always_comb begin
     if (estimate_second) begin
       estimate = saturate_16(21'(g_i) - 21'($signed(zd[2*ZD_WIDTH*(ELEMENTS-1)+ZD_WIDTH +: 16])));

@@ -19,11 +19,14 @@ module canceller_divider #(
   logic [QUOTIENT_WIDTH-1:0] shift;
   logic [COUNT_WIDTH-1:0]    count;
   logic [DIVISOR_WIDTH:0]    trial;
+  logic [DIVISOR_WIDTH+1:0]  difference;
   logic                      fits;
 
-  // the high part of the dividend is assumed no wider than the divisor
+  // the high part of the dividend is assumed no wider than the divisor; one subtraction
+  // gives both the comparison and the new remainder
   assign trial = {remainder, shift[QUOTIENT_WIDTH-1]};
-  assign fits = trial >= {1'b0, divisor};
+  assign difference = {1'b0, trial} - {2'b00, divisor};
+  assign fits = !difference[DIVISOR_WIDTH+1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,7 +49,7 @@ module canceller_divider #(
       shift <= dividend[QUOTIENT_WIDTH-1:0];
       overflow <= DIVISOR_WIDTH'(dividend[DIVIDEND_WIDTH-1:QUOTIENT_WIDTH]) >= divisor;
     end else if (busy) begin
-      remainder <= fits ? DIVISOR_WIDTH'(trial - {1'b0, divisor}) : DIVISOR_WIDTH'(trial);
+      remainder <= fits ? DIVISOR_WIDTH'(difference) : DIVISOR_WIDTH'(trial);
       shift <= {shift[QUOTIENT_WIDTH-2:0], fits};
     end
   end

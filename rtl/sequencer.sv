@@ -28,8 +28,8 @@ module sequencer (
 );
 
   // the symbol of snapshot t in slot i is sampled at T + 384 + 2816 i + 8 t, and the
-  // canceller and beamformer take 26 cycles from the timer match to that edge
-  localparam logic [13:0] FIRST_FRAME = 14'd358;
+  // canceller and beamformer take 29 cycles from the timer match to that edge
+  localparam logic [13:0] FIRST_FRAME = 14'd355;
   localparam logic [13:0] FRAME_CYCLES = 14'd8;
   localparam logic [13:0] GAP_CYCLES = 14'd776;
   localparam logic [13:0] EMPTY_DONE = 14'd382;

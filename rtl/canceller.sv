@@ -118,6 +118,8 @@ module canceller (
   logic signed [14:0]  regen_q;
   logic signed [12:0]  remove_i;
   logic signed [12:0]  remove_q;
+  logic [7:0]          remove_negated_i;
+  logic [7:0]          remove_negated_q;
   logic                remove_high_i;
   logic                remove_high_q;
   logic                remove_low_i;
@@ -172,15 +174,6 @@ module canceller (
   logic [15:0]         zc_q;
   logic [255:0]        zc;
   logic [48:0]         k_dividend;
-
-  function automatic logic [11:0] saturate_12(input logic signed [16:0] value);
-    if (value > 17'sd2047) begin
-      return 12'h7FF;
-    end else if (value < -17'sd2048) begin
-      return 12'h800;
-    end
-    return value[11:0];
-  endfunction
 
   function automatic logic [15:0] saturate_16(input logic signed [20:0] value);
     if (value > 21'sd32767) begin
@@ -409,29 +402,46 @@ module canceller (
   always_ff @(posedge clk) begin
     remove_i <= 13'(regen_i);
     remove_q <= 13'(regen_q);
+    remove_negated_i <= 8'd0 - 8'($signed(regen_i[12:6]));
+    remove_negated_q <= 8'd0 - 8'($signed(regen_q[12:6]));
     remove_high_i <= regen_i > 15'sd4095;
     remove_high_q <= regen_q > 15'sd4095;
     remove_low_i <= regen_i < -15'sd4096;
     remove_low_q <= regen_q < -15'sd4096;
   end
 
-  // x' = sat(x - rnd(g d, 4))
-  always_comb begin
-    if (remove_high_i) begin
-      cancelled_i = 12'h800;
-    end else if (remove_low_i) begin
-      cancelled_i = 12'h7FF;
+  // x' = sat(x - rnd(g d, 4)), in two halves of six bits. The high half is formed for a
+  // borrow and for none, so only the choice waits for the low half.
+  function automatic logic [11:0] cancel(input logic [11:0] x, input logic [12:0] remove,
+                                         input logic [7:0] remove_negated, input logic high,
+                                         input logic low);
+    logic [6:0] low_half;
+    logic [7:0] without_borrow;
+    logic [7:0] with_borrow;
+    logic       over;
+    logic       under;
+    low_half = {1'b0, x[5:0]} + {1'b0, ~remove[5:0]} + 7'd1;
+    without_borrow = 8'($signed(x[11:6])) + remove_negated;
+    with_borrow = 8'($signed(x[11:6])) + ~8'($signed(remove[12:6]));
+    if (low_half[6]) begin
+      over = $signed(without_borrow) > 8'sd31;
+      under = $signed(without_borrow) < -8'sd32;
     end else begin
-      cancelled_i = saturate_12(17'(x_i) - 17'(remove_i));
+      over = $signed(with_borrow) > 8'sd31;
+      under = $signed(with_borrow) < -8'sd32;
     end
-    if (remove_high_q) begin
-      cancelled_q = 12'h800;
-    end else if (remove_low_q) begin
-      cancelled_q = 12'h7FF;
-    end else begin
-      cancelled_q = saturate_12(17'(x_q) - 17'(remove_q));
+    if (high || under) begin
+      return 12'h800;
+    end else if (low || over) begin
+      return 12'h7FF;
+    end else if (low_half[6]) begin
+      return {without_borrow[5:0], low_half[5:0]};
     end
-  end
+    return {with_borrow[5:0], low_half[5:0]};
+  endfunction
+
+  assign cancelled_i = cancel(x_i, remove_i, remove_negated_i, remove_high_i, remove_low_i);
+  assign cancelled_q = cancel(x_q, remove_q, remove_negated_q, remove_high_q, remove_low_q);
 
   clock_gate u_word_gate (
     .clk         (clk),

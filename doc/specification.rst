@@ -287,6 +287,40 @@ the last symbol leaves 10,872 cycles after the boundary.
 [12:0]         ``y`` Q
 =============  ==============================================
 
+Slot pipeline
+~~~~~~~~~~~~~
+
+Every snapshot of a slot passes through the same pipeline. Its cycles are
+counted from the cycle in which the sequencer starts the snapshot (cycle 0),
+eight cycles after the previous one.
+
+=========  ================================================================
+cycle      step
+=========  ================================================================
+1          the snapshot is read from the processed buffer
+3          the word arrives and the beamformer registers it
+4 to 13    one element per cycle: operands and pre-adds, the three products
+           as carry-save rows, and the accumulation in carry-save form
+14         the accumulator's final add
+15 to 22   ``acc * rs`` in four five-bit pieces of ``rs``, I and then Q
+19 to 25   the final add of each component in two halves, then ``y``
+26         ``y`` is complete, the decisions and the symbol word are
+           registered, and the word is read again
+27         the symbol is on ``sym_data`` with ``sym_valid`` high
+28 to 35   one element per cycle is cancelled, starting with the arriving word
+36         the cancelled word is written back
+30 to 37   the correlation ``zd`` is updated, one element per cycle
+=========  ================================================================
+
+No stage has more than one carry-propagate add, and no add is wider than
+32 bits. The read, the reread and the write fall in cycles 1, 2 and 4
+modulo 8, so the single-port buffer serves all three while a snapshot
+starts every eight cycles. The sequencer starts snapshot ``t`` of slot ``i``
+so that its symbol leaves at the edge ``T + 384 + 2816 i + 8 t``, however
+deep the pipeline. After the slot's last snapshot the canceller's
+division starts three cycles after the last update of ``zd``, because each
+dividend is formed in two registered steps.
+
 Schedule
 ~~~~~~~~
 
@@ -304,8 +338,8 @@ snapshot.
 The first-symbol offset ``F`` must cover, from the boundary, the capture of
 snapshot 255 into its buffer and the read back (about 5 cycles), build pass
 255 and the weights pass (two loops, at most 144 cycles), the loading of the
-weights and the read of snapshot 0 through the beamformer and its output
-register (about 20 cycles). That is about 170 cycles, so ``F = 384`` leaves
+weights and the read of snapshot 0 through the slot pipeline (about 30
+cycles). That is about 180 cycles, so ``F = 384`` leaves
 more than 200 cycles for a build pass in progress and for margin, and stays
 below the limit of 600. The slot period of 2,816 cycles is 2,048 cycles of
 symbols and a gap of 768 cycles. The gap holds the canceller's division (at

@@ -338,7 +338,7 @@ module canceller (
   end
 
   // cancellation, one element per cycle from the reread word; element 0 comes straight
-  // from the read data. g d is formed a cycle ahead of its element.
+  // from the read data, and g d is formed a cycle ahead of its element.
   // a negative weight inverts its operand and the +1 of every inversion goes into a
   // constant operand, so each sum needs only one carry-propagate add
   function automatic logic [22:0] part(input logic [22:0] value, input logic select, input logic negative);
@@ -410,8 +410,8 @@ module canceller (
     remove_low_q <= regen_q < -15'sd4096;
   end
 
-  // x' = sat(x - rnd(g d, 4)), in two halves of six bits. The high half is formed for a
-  // borrow and for none, so only the choice waits for the low half.
+  // x' = sat(x - rnd(g d, 4)) in two six-bit halves; the high half is formed with and
+  // without a borrow, so only the choice waits for the low half
   function automatic logic [11:0] cancel(input logic [11:0] x, input logic [12:0] remove,
                                          input logic [7:0] remove_negated, input logic high,
                                          input logic low);
@@ -539,8 +539,8 @@ module canceller (
   end
 
   // channel estimate after the slot's last write
-  // The dividends are registered twice, so they are formed ahead of their start: from the
-  // bottom of zd before the first start, and from the element above it while a division runs.
+  // the dividends are registered twice, so they are formed ahead of their start, from the
+  // bottom of zd before the first start and from the element above it while a division runs
   assign zd_source_i = divide_wait ? zd[3*ZD_WIDTH +: ZD_WIDTH] : zd_i;
   assign zd_source_q = divide_wait ? zd[2*ZD_WIDTH +: ZD_WIDTH] : zd_q;
   assign divisor = {energy, 1'b0};

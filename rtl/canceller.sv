@@ -118,8 +118,6 @@ module canceller (
   logic signed [14:0]  regen_q;
   logic signed [12:0]  remove_i;
   logic signed [12:0]  remove_q;
-  logic [7:0]          remove_negated_i;
-  logic [7:0]          remove_negated_q;
   logic                remove_high_i;
   logic                remove_high_q;
   logic                remove_low_i;
@@ -402,8 +400,6 @@ module canceller (
   always_ff @(posedge clk) begin
     remove_i <= 13'(regen_i);
     remove_q <= 13'(regen_q);
-    remove_negated_i <= 8'd0 - 8'($signed(regen_i[12:6]));
-    remove_negated_q <= 8'd0 - 8'($signed(regen_q[12:6]));
     remove_high_i <= regen_i > 15'sd4095;
     remove_high_q <= regen_q > 15'sd4095;
     remove_low_i <= regen_i < -15'sd4096;
@@ -411,18 +407,26 @@ module canceller (
   end
 
   // x' = sat(x - rnd(g d, 4)) in two six-bit halves; the high half is formed with and
-  // without a borrow, so only the choice waits for the low half
+  // without a borrow, so only the choice waits for the low half. Each half subtracts by
+  // adding the inverse, with the carry-in as a set bit below the operands.
   function automatic logic [11:0] cancel(input logic [11:0] x, input logic [12:0] remove,
-                                         input logic [7:0] remove_negated, input logic high,
-                                         input logic low);
+                                         input logic high, input logic low);
+    logic [7:0] x_high;
+    logic [7:0] remove_inverse;
+    logic [7:0] low_half_twice;
     logic [6:0] low_half;
+    logic [8:0] without_borrow_twice;
     logic [7:0] without_borrow;
     logic [7:0] with_borrow;
     logic       over;
     logic       under;
-    low_half = {1'b0, x[5:0]} + {1'b0, ~remove[5:0]} + 7'd1;
-    without_borrow = 8'($signed(x[11:6])) + remove_negated;
-    with_borrow = 8'($signed(x[11:6])) + ~8'($signed(remove[12:6]));
+    x_high = 8'($signed(x[11:6]));
+    remove_inverse = ~8'($signed(remove[12:6]));
+    low_half_twice = {1'b0, x[5:0], 1'b1} + {1'b0, ~remove[5:0], 1'b1};
+    low_half = low_half_twice[7:1];
+    without_borrow_twice = {x_high, 1'b1} + {remove_inverse, 1'b1};
+    without_borrow = without_borrow_twice[8:1];
+    with_borrow = x_high + remove_inverse;
     if (low_half[6]) begin
       over = $signed(without_borrow) > 8'sd31;
       under = $signed(without_borrow) < -8'sd32;
@@ -440,8 +444,8 @@ module canceller (
     return {with_borrow[5:0], low_half[5:0]};
   endfunction
 
-  assign cancelled_i = cancel(x_i, remove_i, remove_negated_i, remove_high_i, remove_low_i);
-  assign cancelled_q = cancel(x_q, remove_q, remove_negated_q, remove_high_q, remove_low_q);
+  assign cancelled_i = cancel(x_i, remove_i, remove_high_i, remove_low_i);
+  assign cancelled_q = cancel(x_q, remove_q, remove_high_q, remove_low_q);
 
   clock_gate u_word_gate (
     .clk         (clk),

@@ -108,6 +108,10 @@ module imbabura_sic_tb;
   logic previous_ack;
   logic [31:0] previous_read_data;
   int previous_resets;
+  int main_fall_edges;
+  bit access_interrupted;
+  bit early_acknowledge;
+  bit interrupted_undone;
 
   function automatic int unsigned edge_of(input logic [239:0] item);
     return item[239:208];
@@ -262,6 +266,8 @@ module imbabura_sic_tb;
 
     master_busy = 1'b1;
     acks_in_access = 0;
+    access_interrupted = 1'b0;
+    early_acknowledge = 1'b0;
     reset_mark = master_resets;
     reg_write = write;
     reg_addr = address;
@@ -301,6 +307,13 @@ module imbabura_sic_tb;
       while (reg_ack && master_resets == reset_mark)
         @(negedge clk_reg);
     end
+    if (access_interrupted) begin
+      interrupted_undone = acknowledged && early_acknowledge;
+      if (trace && interrupted_undone)
+        $display("trace: %0t rst_n left the access acknowledged from before it", $realtime);
+      else if (trace)
+        $display("trace: %0t rst_n left the access to execute after it", $realtime);
+    end
     access_count++;
     serving_ticket++;
     master_busy = 1'b0;
@@ -316,6 +329,9 @@ module imbabura_sic_tb;
     address = item[47:40];
     data = item[31:0];
     mask = item[95:64];
+    // a read after an access that rst_n interrupted carries the value for each outcome
+    if (item[128] && interrupted_undone)
+      data = item[127:96];
     register_access(kind_of(item) == KIND_WRITE, address, data, acknowledged, read_data);
     if (kind_of(item) == KIND_READ && acknowledged && ((read_data ^ data) & mask) != 0)
       fail($sformatf("read of %02h (event at edge %0d) gave %08h, expected %08h under mask %08h",
@@ -333,10 +349,18 @@ module imbabura_sic_tb;
   always @(posedge rst_n)
     last_main_release = $realtime;
 
+  always @(negedge rst_n) begin
+    main_fall_edges = 0;
+    if (master_busy)
+      access_interrupted = 1'b1;
+  end
+
   // register port rules
   always @(posedge clk_reg) begin
     request_at_edge = reg_req;
     main_reset_edges = rst_n ? 0 : main_reset_edges + 1;
+    if (main_fall_edges < 1000)
+      main_fall_edges++;
   end
 
   always @(negedge clk_reg) begin
@@ -346,6 +370,8 @@ module imbabura_sic_tb;
       if (reg_ack && !previous_ack) begin
         last_ack_rise = $realtime - REG_PERIOD / 2.0;
         acks_in_access++;
+        if (access_interrupted)
+          early_acknowledge = main_fall_edges <= 2;
         if (!request_at_edge)
           fail("reg_ack rose without reg_req");
         // an acknowledge already in its synchronizer may still rise at the first two edges
@@ -485,6 +511,10 @@ module imbabura_sic_tb;
     last_ack_rise = 0.0;
     request_at_edge = 1'b0;
     main_reset_edges = 0;
+    main_fall_edges = 1000;
+    access_interrupted = 1'b0;
+    early_acknowledge = 1'b0;
+    interrupted_undone = 1'b0;
     previous_ack = 1'b0;
     previous_read_data = '0;
     previous_resets = 0;

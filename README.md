@@ -26,7 +26,7 @@ planned size and misses timing at placement (see Status).
 | planned size | about 31,000 cells, ceiling 62,000 | 101,529 cells synthesized | r03, commit 10fa975 |
 | utilization at the outline | 52% | 52.0% at floorplan, 59.8% placed | r04 |
 | band density after placement | about 60% at most | T 58.3, M 51.6, S 16.8, spine 41.3% | r04 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | signoff mutants, commit 902039c |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants, commit 62c941c |
 | coverage | 90% of lines and branches | passed | signoff coverage, commit 0c8b88c |
 | static IR drop | 3% per rail | not run | |
 | clock nets, reserved tracks, padding reports | from the routed database | not run | |

@@ -466,6 +466,11 @@ reset is not seen. ``reg_ack`` is cleared only by ``rst_reg_n``, so it
 changes only on ``clk_reg`` edges, and once high it stays high until
 ``reg_req`` is sampled low, also across ``rst_n``.
 
+Either reset must stay low for at least 40 ns, two ``clk_reg`` periods,
+so that the other domain samples it. A shorter ``rst_n`` pulse can be
+missed by the ``clk_reg`` side, and a write acknowledged with its data from
+before the reset is then executed again after the release.
+
 While ``rst_n`` is low no snapshot or descriptor beat is accepted, and no
 symbol is presented (``sym_valid`` is low at every edge that samples
 ``rst_n`` low). ``reg_ack`` can still rise at the first or second

@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
   for {set first 8} {$first < [llength $loads]} {incr first 8} {
     set name [$inst getName]_[expr {$first / 8}]
     set tie [odb::dbInst_create $block $master $name]
-    set tie_net [odb::dbNet_create $block $name]
+    set tie_net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
     foreach load [lrange $loads $first [expr {$first + 7}]] {
       set iterm [lindex $load 2]

@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 
 global_route \
-  -congestion_iterations 50 \
+  -congestion_iterations 10 \
   -congestion_report_file build/flow/congestion.rpt \
   -critical_nets_percentage 10 \
   -allow_congestion \

@@ -13,4 +13,5 @@ r01  0c8b88c   synthesis           --        --          --      --        --   
 r02  0c8b88c   detailed placement  -4.844    -2,570.9    +0.054  5.3%      --     1,843,025   r02_first_placement.rst
 r03  10fa975   detailed placement  -19.985   -5,423      +0.303  --        --     2,452,912   r03_synthesis_settings_and_fences.rst
 r04  8bf9732   detailed placement  -8.655    -1,574      +0.303  --        --     2,472,369   r04_buffer_chains.rst
+r05  e36e6fd   detailed placement  -1.189    -48.8       --      --        --     2,503,256   r05_datapath_pipelining.rst
 ===  ========  ==================  ========  ==========  ======  ========  =====  ==========  ===============================

@@ -26,6 +26,9 @@ module canceller (
   output logic [7:0]   proc_addr,
   output logic [191:0] proc_wdata,
   input  logic [191:0] proc_rdata,
+  input  logic         processed_buf,
+  input  logic [23:0]  proc_element_a,
+  input  logic [23:0]  proc_element_b,
 
   output logic         vectors_ready,
   input  logic [1:0]   pass_type,
@@ -83,6 +86,15 @@ module canceller (
   logic                accumulating;
   logic                first_snapshot;
   logic                word_first;
+  logic                next_from_a;
+  logic                next_from_b;
+  logic                next_from_word;
+  logic                from_a_i;
+  logic                from_b_i;
+  logic                from_word_i;
+  logic                from_a_q;
+  logic                from_b_q;
+  logic                from_word_q;
   logic                slot_written;
   logic [2:0]          element;
   logic signed [15:0]  g_next_i;
@@ -353,12 +365,50 @@ module canceller (
   assign processing = |pipe[LAST_ELEMENT:FIRST_ELEMENT];
   assign accumulating = |pipe[ZD_LAST:ZD_FIRST];
   assign first_snapshot = write_index == 8'd0;
-  assign x_element = pipe[FIRST_ELEMENT] ? proc_rdata[23:0] : xw[23:0];
+  assign x_i = {12{from_a_i}} & proc_element_a[23:12]
+             | {12{from_b_i}} & proc_element_b[23:12]
+             | {12{from_word_i}} & xw[23:12];
+  assign x_q = {12{from_a_q}} & proc_element_a[11:0]
+             | {12{from_b_q}} & proc_element_b[11:0]
+             | {12{from_word_q}} & xw[11:0];
+  assign x_element = {x_i, x_q};
   assign x_rest = pipe[FIRST_ELEMENT] ? proc_rdata[191:24] : xw[191:24];
-  assign x_i = x_element[23:12];
-  assign x_q = x_element[11:0];
   assign g_next_i = g[32*element+16 +: 16];
   assign g_next_q = g[32*element +: 16];
+
+  // The source of the element being cancelled is decoded a cycle ahead into one-hot
+  // registers, a set for each component, so no wide select sits in front of the
+  // subtraction. The sets are kept, because synthesis would otherwise merge them. The
+  // buffer is sampled a cycle before the word arrives, as it is constant over a window.
+  assign next_from_a = enable && pipe[FIRST_ELEMENT-1] && !processed_buf;
+  assign next_from_b = enable && pipe[FIRST_ELEMENT-1] && processed_buf;
+  assign next_from_word = enable && |pipe[LAST_ELEMENT-1:FIRST_ELEMENT];
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      from_a_i <= 1'b0;
+      from_b_i <= 1'b0;
+      from_word_i <= 1'b0;
+    end else begin
+      from_a_i <= next_from_a;
+      from_b_i <= next_from_b;
+      from_word_i <= next_from_word;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      from_a_q <= 1'b0;
+      from_b_q <= 1'b0;
+      from_word_q <= 1'b0;
+    end else begin
+      from_a_q <= next_from_a;
+      from_b_q <= next_from_b;
+      from_word_q <= next_from_word;
+    end
+  end
 
   // g of the next element, with 3g ready for the decision scaling; between slots the
   // counter rests at element 0, which the channel estimate reads

@@ -18,6 +18,8 @@ module capture (
   input  logic [7:0]   proc_addr,
   input  logic [191:0] proc_wdata,
   output logic [191:0] proc_rdata,
+  output logic [23:0]  proc_element_a,
+  output logic [23:0]  proc_element_b,
 
   input  logic         snap_rd_req,
   input  logic         snap_rd_buf,
@@ -207,5 +209,7 @@ module capture (
   assign snap_rd_valid = read_granted_2;
   assign snap_rd_data = read_buf_2 ? sram_rdata[1] : sram_rdata[0];
   assign proc_rdata = processed_buf ? sram_rdata[1] : sram_rdata[0];
+  assign proc_element_a = sram_rdata[0][23:0];
+  assign proc_element_b = sram_rdata[1][23:0];
 
 endmodule

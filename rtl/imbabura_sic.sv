@@ -44,6 +44,8 @@ module imbabura_sic (
   logic [7:0]   proc_addr;
   logic [191:0] proc_wdata;
   logic [191:0] proc_rdata;
+  logic [23:0]  proc_element_a;
+  logic [23:0]  proc_element_b;
 
   logic         snap_rd_req;
   logic         snap_rd_buf;
@@ -120,28 +122,30 @@ module imbabura_sic (
   );
 
   capture u_capture (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (scan_en),
-    .enable        (enable),
-    .snap_valid    (snap_valid),
-    .snap_data     (snap_data),
-    .overrun       (snap_overrun),
-    .boundary      (boundary),
-    .written_count (written_count),
-    .capture_buf   (capture_buf),
-    .processed_buf (processed_buf),
-    .proc_enable   (proc_enable),
-    .proc_write    (proc_write),
-    .proc_addr     (proc_addr),
-    .proc_wdata    (proc_wdata),
-    .proc_rdata    (proc_rdata),
-    .snap_rd_req   (snap_rd_req),
-    .snap_rd_buf   (snap_rd_buf),
-    .snap_rd_addr  (snap_rd_addr),
-    .snap_rd_gnt   (snap_rd_gnt),
-    .snap_rd_valid (snap_rd_valid),
-    .snap_rd_data  (snap_rd_data)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
+    .enable         (enable),
+    .snap_valid     (snap_valid),
+    .snap_data      (snap_data),
+    .overrun        (snap_overrun),
+    .boundary       (boundary),
+    .written_count  (written_count),
+    .capture_buf    (capture_buf),
+    .processed_buf  (processed_buf),
+    .proc_enable    (proc_enable),
+    .proc_write     (proc_write),
+    .proc_addr      (proc_addr),
+    .proc_wdata     (proc_wdata),
+    .proc_rdata     (proc_rdata),
+    .proc_element_a (proc_element_a),
+    .proc_element_b (proc_element_b),
+    .snap_rd_req    (snap_rd_req),
+    .snap_rd_buf    (snap_rd_buf),
+    .snap_rd_addr   (snap_rd_addr),
+    .snap_rd_gnt    (snap_rd_gnt),
+    .snap_rd_valid  (snap_rd_valid),
+    .snap_rd_data   (snap_rd_data)
   );
 
   descriptor_store u_descriptor_store (
@@ -238,6 +242,9 @@ module imbabura_sic (
     .proc_addr       (proc_addr),
     .proc_wdata      (proc_wdata),
     .proc_rdata      (proc_rdata),
+    .processed_buf   (processed_buf),
+    .proc_element_a  (proc_element_a),
+    .proc_element_b  (proc_element_b),
     .vectors_ready   (vectors_ready),
     .pass_type       (cmd_type),
     .pass_vector     (cmd_vector),

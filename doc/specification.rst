@@ -433,7 +433,11 @@ only by ``rst_n``. Reset values are 0 except ``CTRL`` (0x00000010) and
 ``INFO`` (0x01800002). ``LOAD_SEL`` changes only by a
 write while ``ENABLE`` is 0 or by the write that sets ``ENABLE``. Clearing
 ``ENABLE`` stops capture, processing and symbols at once and drops the
-windows in progress. Setting it starts window 0 with empty descriptor banks.
+windows in progress. A dropped window presents no further symbol, even
+when ``ENABLE`` is set again within the depth of the slot pipeline, because
+the beamformer and the canceller empty their pipelines at the first edge
+that sees ``ENABLE`` at 0. Setting ``ENABLE`` starts window 0 with empty
+descriptor banks.
 
 Memories
 --------

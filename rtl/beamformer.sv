@@ -148,14 +148,15 @@ module beamformer (
     rounding_position <= 6'($signed(weights_shift) - 7'sd1);
   end
 
-  // stage k runs in the (k+1)-th cycle after the snapshot word arrives
+  // stage k runs in the (k+1)-th cycle after the snapshot word arrives; clearing the
+  // enable empties the stages, so no symbol from before it can leave after a quick re-enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
       element <= '0;
       chunk <= '0;
     end else begin
-      stage <= {stage[STAGES-2:0], snapshot_valid};
+      stage <= enable ? {stage[STAGES-2:0], snapshot_valid} : '0;
       if (snapshot_valid) begin
         element <= '0;
       end else begin
@@ -370,7 +371,7 @@ module beamformer (
       y_i <= '0;
       y_q <= '0;
     end else begin
-      y_valid <= stage[Q_DONE];
+      y_valid <= stage[Q_DONE] && enable;
       if (stage[Q_DONE]) begin
         y_i <= y_i_hold;
         y_q <= y_next;

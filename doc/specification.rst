@@ -315,11 +315,16 @@ cycle      step
 No stage has more than one carry-propagate add, and no add is wider than
 32 bits. The read, the reread and the write fall in cycles 1, 2 and 4
 modulo 8, so the single-port buffer serves all three while a snapshot
-starts every eight cycles. The sequencer starts snapshot ``t`` of slot ``i``
-so that its symbol leaves at the edge ``T + 384 + 2816 i + 8 t``, however
-deep the pipeline. After the slot's last snapshot the canceller's
-division starts three cycles after the last update of ``zd``, because each
-dividend is formed in two registered steps.
+starts every eight cycles. The canceller's choice of the element it
+cancels, from buffer A, buffer B or its own word, is decoded in the cycle
+before and held in registers, so no wide select precedes the subtraction.
+The buffer is sampled for it in cycle 27, since the processed buffer
+changes only after a boundary and a window's slots end before the next
+one. The sequencer starts snapshot ``t`` of slot ``i`` so that its symbol
+leaves at the edge ``T + 384 + 2816 i + 8 t``, however deep the pipeline.
+After the slot's last snapshot the canceller's division starts three
+cycles after the last update of ``zd``, because each dividend is formed in
+two registered steps.
 
 Schedule
 ~~~~~~~~

@@ -315,11 +315,16 @@ cycle      step
 No stage has more than one carry-propagate add, and no add is wider than
 32 bits. The read, the reread and the write fall in cycles 1, 2 and 4
 modulo 8, so the single-port buffer serves all three while a snapshot
-starts every eight cycles. The sequencer starts snapshot ``t`` of slot ``i``
-so that its symbol leaves at the edge ``T + 384 + 2816 i + 8 t``, however
-deep the pipeline. After the slot's last snapshot the canceller's
-division starts three cycles after the last update of ``zd``, because each
-dividend is formed in two registered steps.
+starts every eight cycles. The canceller's choice of the element it
+cancels, from buffer A, buffer B or its own word, is decoded in the cycle
+before and held in registers, so no wide select precedes the subtraction.
+The buffer is sampled for it in cycle 27, since the processed buffer
+changes only after a boundary and a window's slots end before the next
+one. The sequencer starts snapshot ``t`` of slot ``i`` so that its symbol
+leaves at the edge ``T + 384 + 2816 i + 8 t``, however deep the pipeline.
+After the slot's last snapshot the canceller's division starts three
+cycles after the last update of ``zd``, because each dividend is formed in
+two registered steps.
 
 Schedule
 ~~~~~~~~
@@ -433,7 +438,11 @@ only by ``rst_n``. Reset values are 0 except ``CTRL`` (0x00000010) and
 ``INFO`` (0x01800002). ``LOAD_SEL`` changes only by a
 write while ``ENABLE`` is 0 or by the write that sets ``ENABLE``. Clearing
 ``ENABLE`` stops capture, processing and symbols at once and drops the
-windows in progress. Setting it starts window 0 with empty descriptor banks.
+windows in progress. A dropped window presents no further symbol, even
+when ``ENABLE`` is set again within the depth of the slot pipeline, because
+the beamformer and the canceller empty their pipelines at the first edge
+that sees ``ENABLE`` at 0. Setting ``ENABLE`` starts window 0 with empty
+descriptor banks.
 
 Memories
 --------

@@ -121,6 +121,11 @@ module imbabura_sic_tb;
     return item[207:200];
   endfunction
 
+  // bit 71 marks a symbol that a disable next to it may drop
+  function automatic int symbol_edge(input logic [71:0] item);
+    return int'(item[70:40]);
+  endfunction
+
   task automatic finish_fail();
     $display("BENCH FAIL (%0d errors, test %s)", error_count, test_name);
     $error("imbabura_sic_tb: test %s failed", test_name);
@@ -218,9 +223,9 @@ module imbabura_sic_tb;
       finish_fail();
     end
     for (int i = 1; i <= symbol_count; i++) begin
-      if (int'(expected[i][71:40]) > end_edge)
+      if (symbol_edge(expected[i]) > end_edge)
         fail($sformatf("expected symbol %0d is after the end edge", i - 1));
-      if (i > 1 && expected[i][71:40] <= expected[i - 1][71:40])
+      if (i > 1 && symbol_edge(expected[i]) <= symbol_edge(expected[i - 1]))
         fail($sformatf("expected symbol %0d is out of edge order", i - 1));
     end
     $display("case %s: %0d events, %0d symbols, end at edge %0d",
@@ -407,13 +412,14 @@ module imbabura_sic_tb;
 
     item = (symbol_index < symbol_count) ? expected[symbol_index + 1] : '0;
     if (sym_valid) begin
-      if (symbol_index < symbol_count && int'(item[71:40]) == edge_number) begin
+      if (symbol_index < symbol_count && symbol_edge(item) == edge_number) begin
         if (sym_data != item[39:0])
           fail($sformatf("symbol %0d at edge %0d is %010h, expected %010h",
                          symbol_index, edge_number, sym_data, item[39:0]));
         symbol_index++;
       end else begin
-        fail($sformatf("unexpected symbol %010h at edge %0d", sym_data, edge_number));
+        fail($sformatf("unexpected symbol %010h (user %0d, snapshot %0d) at edge %0d",
+                       sym_data, sym_data[39:38], sym_data[37:30], edge_number));
       end
       last_symbol_edge = edge_number;
 
@@ -425,8 +431,11 @@ module imbabura_sic_tb;
           first_symbol_edge[window] = edge_number;
         last_symbol_edge_of[window] = edge_number;
       end
-    end else if (symbol_index < symbol_count && int'(item[71:40]) == edge_number) begin
-      fail($sformatf("missing symbol %0d (%010h) at edge %0d", symbol_index, item[39:0], edge_number));
+    end else if (symbol_index < symbol_count && symbol_edge(item) == edge_number) begin
+      if (!item[71])
+        fail($sformatf("missing symbol %0d (%010h) at edge %0d", symbol_index, item[39:0], edge_number));
+      else if (trace)
+        $display("trace: optional symbol %0d not presented at edge %0d", symbol_index, edge_number);
       symbol_index++;
     end
   endtask

@@ -377,7 +377,8 @@ nothing. Clearing it stops capture, processing and symbols: from the edge
 after the execution edge no snapshot or descriptor beat is accepted, the
 windows in progress are dropped with their descriptors and staged beats,
 and no symbol is presented at or after the second edge after the execution
-edge. Dropping a window sets no status bit.
+edge. A symbol of a dropped window is never presented, also when
+``ENABLE`` is set again shortly after. Dropping a window sets no status bit.
 
 ``CTRL.LOAD_SEL`` takes the written value only when ``ENABLE`` is 0 before
 the write, that is, by a write while disabled or by the write that sets

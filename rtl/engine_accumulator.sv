@@ -52,12 +52,12 @@ module engine_accumulator (
   output logic signed [35:0] t_q_im
 );
 
-  // accumulators, each row as a sum row and a carry row; a finalized row keeps q_r in the sum row
-  // with a zero carry row until the next pass adds to it
+  // accumulators, each row as a sum row and a carry into each of its upper three blocks of 13
+  // bits; a finalized row keeps q_r in the sum row with no carries until the next pass adds to it
   logic [51:0] qs_re [8];
-  logic [51:0] qc_re [8];
+  logic [2:0]  qc_re [8];
   logic [51:0] qs_im [8];
-  logic [51:0] qc_im [8];
+  logic [2:0]  qc_im [8];
   logic [7:0]  fresh;
 
   function automatic logic [103:0] compress3(input logic [51:0] a, input logic [51:0] b, input logic [51:0] c);
@@ -66,43 +66,43 @@ module engine_accumulator (
     return {a ^ b ^ c, majority[50:0], 1'b0};
   endfunction
 
-  function automatic logic [103:0] compress4(input logic [51:0] a, input logic [51:0] b, input logic [51:0] c,
-                                             input logic [51:0] d);
-    logic [103:0] level;
-    level = compress3(a, b, c);
-    return compress3(level[103:52], level[51:0], d);
-  endfunction
-
-  function automatic logic [103:0] compress6(input logic [51:0] a, input logic [51:0] b, input logic [51:0] c,
-                                             input logic [51:0] d, input logic [51:0] e, input logic [51:0] f);
-    logic [103:0] left;
-    logic [103:0] right;
-    logic [103:0] level;
-    left = compress3(a, b, c);
-    right = compress3(d, e, f);
-    level = compress3(left[103:52], left[51:0], right[103:52]);
-    return compress3(level[103:52], level[51:0], right[51:0]);
+  // x + y + the block carries, each block a short carry-propagate sum whose carry out is kept
+  function automatic logic [54:0] block_add(input logic [103:0] rows, input logic [2:0] carry);
+    logic [51:0] x;
+    logic [51:0] y;
+    logic [13:0] block0;
+    logic [13:0] block1;
+    logic [13:0] block2;
+    logic [12:0] block3;
+    {x, y} = rows;
+    block0 = {1'b0, x[12:0]} + {1'b0, y[12:0]};
+    block1 = {1'b0, x[25:13]} + {1'b0, y[25:13]} + 14'(carry[0]);
+    block2 = {1'b0, x[38:26]} + {1'b0, y[38:26]} + 14'(carry[1]);
+    block3 = x[51:39] + y[51:39] + 13'(carry[2]);
+    return {block2[13], block1[13], block0[13], block3, block2[12:0], block1[12:0], block0[12:0]};
   endfunction
 
   // both lanes may hit one row in the same cycle; lane 0 then adds both products
   logic         collide;
   logic         write1;
   logic [51:0]  base0_re_sum;
-  logic [51:0]  base0_re_carry;
+  logic [2:0]   base0_re_carry;
   logic [51:0]  base0_im_sum;
-  logic [51:0]  base0_im_carry;
+  logic [2:0]   base0_im_carry;
   logic [51:0]  base1_re_sum;
-  logic [51:0]  base1_re_carry;
+  logic [2:0]   base1_re_carry;
   logic [51:0]  base1_im_sum;
-  logic [51:0]  base1_im_carry;
+  logic [2:0]   base1_im_carry;
   logic [51:0]  other_re_sum;
   logic [51:0]  other_re_carry;
   logic [51:0]  other_im_sum;
   logic [51:0]  other_im_carry;
-  logic [103:0] sum0_re;
-  logic [103:0] sum0_im;
-  logic [103:0] sum1_re;
-  logic [103:0] sum1_im;
+  logic [103:0] products_re;
+  logic [103:0] products_im;
+  logic [54:0]  sum0_re;
+  logic [54:0]  sum0_im;
+  logic [54:0]  sum1_re;
+  logic [54:0]  sum1_im;
 
   // targets are one-hot, so the row reads are AND-OR trees
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,22 +117,22 @@ module engine_accumulator (
 
   always_comb begin
     base0_re_sum = 52'd0;
-    base0_re_carry = 52'd0;
+    base0_re_carry = 3'd0;
     base0_im_sum = 52'd0;
-    base0_im_carry = 52'd0;
+    base0_im_carry = 3'd0;
     base1_re_sum = 52'd0;
-    base1_re_carry = 52'd0;
+    base1_re_carry = 3'd0;
     base1_im_sum = 52'd0;
-    base1_im_carry = 52'd0;
+    base1_im_carry = 3'd0;
     for (int k = 0; k < 8; k++) begin
       base0_re_sum = base0_re_sum | ({52{lane0_target[k] && !fresh[k]}} & qs_re[k]);
-      base0_re_carry = base0_re_carry | ({52{lane0_target[k] && !fresh[k]}} & qc_re[k]);
+      base0_re_carry = base0_re_carry | ({3{lane0_target[k] && !fresh[k]}} & qc_re[k]);
       base0_im_sum = base0_im_sum | ({52{lane0_target[k] && !fresh[k]}} & qs_im[k]);
-      base0_im_carry = base0_im_carry | ({52{lane0_target[k] && !fresh[k]}} & qc_im[k]);
+      base0_im_carry = base0_im_carry | ({3{lane0_target[k] && !fresh[k]}} & qc_im[k]);
       base1_re_sum = base1_re_sum | ({52{lane1_target[k] && !fresh[k]}} & qs_re[k]);
-      base1_re_carry = base1_re_carry | ({52{lane1_target[k] && !fresh[k]}} & qc_re[k]);
+      base1_re_carry = base1_re_carry | ({3{lane1_target[k] && !fresh[k]}} & qc_re[k]);
       base1_im_sum = base1_im_sum | ({52{lane1_target[k] && !fresh[k]}} & qs_im[k]);
-      base1_im_carry = base1_im_carry | ({52{lane1_target[k] && !fresh[k]}} & qc_im[k]);
+      base1_im_carry = base1_im_carry | ({3{lane1_target[k] && !fresh[k]}} & qc_im[k]);
     end
   end
 
@@ -141,10 +141,18 @@ module engine_accumulator (
   assign other_re_carry = collide ? lane1_re_carry : 52'd0;
   assign other_im_sum = collide ? lane1_im_sum : 52'd0;
   assign other_im_carry = collide ? lane1_im_carry : 52'd0;
-  assign sum0_re = compress6(lane0_re_sum, lane0_re_carry, other_re_sum, other_re_carry, base0_re_sum, base0_re_carry);
-  assign sum0_im = compress6(lane0_im_sum, lane0_im_carry, other_im_sum, other_im_carry, base0_im_sum, base0_im_carry);
-  assign sum1_re = compress4(lane1_re_sum, lane1_re_carry, base1_re_sum, base1_re_carry);
-  assign sum1_im = compress4(lane1_im_sum, lane1_im_carry, base1_im_sum, base1_im_carry);
+
+  always_comb begin
+    products_re = compress3(lane0_re_sum, lane0_re_carry, other_re_sum);
+    products_re = compress3(products_re[103:52], products_re[51:0], other_re_carry);
+    products_im = compress3(lane0_im_sum, lane0_im_carry, other_im_sum);
+    products_im = compress3(products_im[103:52], products_im[51:0], other_im_carry);
+  end
+
+  assign sum0_re = block_add(compress3(products_re[103:52], products_re[51:0], base0_re_sum), base0_re_carry);
+  assign sum0_im = block_add(compress3(products_im[103:52], products_im[51:0], base0_im_sum), base0_im_carry);
+  assign sum1_re = block_add(compress3(lane1_re_sum, lane1_re_carry, base1_re_sum), base1_re_carry);
+  assign sum1_im = block_add(compress3(lane1_im_sum, lane1_im_carry, base1_im_sum), base1_im_carry);
 
   // finalize: row f is complete once neither lane has an op left for it; its rounded sum is
   // resolved over two cycles, low bits first, then saturated to q_r, written back in place and
@@ -161,17 +169,17 @@ module engine_accumulator (
   logic [2:0]         fin_row;
   logic [2:0]         resolve_row;
   logic [51:0]        finalize_re_sum;
-  logic [51:0]        finalize_re_carry;
+  logic [2:0]         finalize_re_carry;
   logic [51:0]        finalize_im_sum;
-  logic [51:0]        finalize_im_carry;
+  logic [2:0]         finalize_im_carry;
   logic [27:0]        low_re;
   logic [27:0]        low_im;
   logic [13:0]        resolve_re_low;
   logic [13:0]        resolve_im_low;
   logic [24:0]        resolve_re_sum;
-  logic [24:0]        resolve_re_carry;
+  logic               resolve_re_carry;
   logic [24:0]        resolve_im_sum;
-  logic [24:0]        resolve_im_carry;
+  logic               resolve_im_carry;
   logic signed [37:0] rounded_re;
   logic signed [37:0] rounded_im;
   logic signed [35:0] q_re;
@@ -188,30 +196,30 @@ module engine_accumulator (
     return value[37] ? 36'sh8_0000_0000 : 36'sh7_ffff_ffff;
   endfunction
 
-  // rounded = (sum + carry + 2^13) >> 14, the low 27 bits in the first cycle
+  // rounded = (sum + carries + 2^13) >> 14, the low 27 bits in the first cycle
   assign finalize_re_sum = qs_re[row];
   assign finalize_re_carry = qc_re[row];
   assign finalize_im_sum = qs_im[row];
   assign finalize_im_carry = qc_im[row];
-  assign low_re = {1'b0, finalize_re_sum[26:0]} + {1'b0, finalize_re_carry[26:0]} + 28'd8192;
-  assign low_im = {1'b0, finalize_im_sum[26:0]} + {1'b0, finalize_im_carry[26:0]} + 28'd8192;
+  assign low_re = {1'b0, finalize_re_sum[26:0]} + {1'b0, finalize_re_carry[1], 12'd0, finalize_re_carry[0], 13'd0} + 28'd8192;
+  assign low_im = {1'b0, finalize_im_sum[26:0]} + {1'b0, finalize_im_carry[1], 12'd0, finalize_im_carry[0], 13'd0} + 28'd8192;
 
   always_ff @(posedge clk) begin
     if (!resolving) begin
       resolve_re_low <= low_re[27:14];
       resolve_im_low <= low_im[27:14];
       resolve_re_sum <= finalize_re_sum[51:27];
-      resolve_re_carry <= finalize_re_carry[51:27];
+      resolve_re_carry <= finalize_re_carry[2];
       resolve_im_sum <= finalize_im_sum[51:27];
-      resolve_im_carry <= finalize_im_carry[51:27];
+      resolve_im_carry <= finalize_im_carry[2];
       resolve_row <= row;
     end
   end
 
   always_ff @(posedge clk) begin
     if (resolving) begin
-      rounded_re <= {resolve_re_sum + resolve_re_carry + 25'(resolve_re_low[13]), resolve_re_low[12:0]};
-      rounded_im <= {resolve_im_sum + resolve_im_carry + 25'(resolve_im_low[13]), resolve_im_low[12:0]};
+      rounded_re <= {resolve_re_sum + {resolve_re_carry, 12'd0} + 25'(resolve_re_low[13]), resolve_re_low[12:0]};
+      rounded_im <= {resolve_im_sum + {resolve_im_carry, 12'd0} + 25'(resolve_im_low[13]), resolve_im_low[12:0]};
       fin_first <= resolve_row == 3'd0;
       fin_last <= resolve_row == 3'd7;
       fin_row <= resolve_row;
@@ -256,9 +264,9 @@ module engine_accumulator (
     logic        hit1;
     logic        row_clock;
     logic [51:0] row_re_sum;
-    logic [51:0] row_re_carry;
+    logic [2:0]  row_re_carry;
     logic [51:0] row_im_sum;
-    logic [51:0] row_im_carry;
+    logic [2:0]  row_im_carry;
 
     assign hit0 = lane0_valid && lane0_target[k];
     assign hit1 = write1 && lane1_target[k];
@@ -272,16 +280,16 @@ module engine_accumulator (
 
     always_ff @(posedge row_clock) begin
       if (hit0) begin
-        {row_re_sum, row_re_carry} <= sum0_re;
-        {row_im_sum, row_im_carry} <= sum0_im;
+        {row_re_carry, row_re_sum} <= sum0_re;
+        {row_im_carry, row_im_sum} <= sum0_im;
       end else if (hit1) begin
-        {row_re_sum, row_re_carry} <= sum1_re;
-        {row_im_sum, row_im_carry} <= sum1_im;
+        {row_re_carry, row_re_sum} <= sum1_re;
+        {row_im_carry, row_im_sum} <= sum1_im;
       end else begin
         row_re_sum <= 52'(q_re);
-        row_re_carry <= 52'd0;
+        row_re_carry <= 3'd0;
         row_im_sum <= 52'(q_im);
-        row_im_carry <= 52'd0;
+        row_im_carry <= 3'd0;
       end
     end
 

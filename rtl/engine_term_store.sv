@@ -1,6 +1,5 @@
 module engine_term_store (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic             test_enable,
 
   // pending terms of both contexts
@@ -11,17 +10,14 @@ module engine_term_store (
   input  logic             t_we,
   input  logic [2:0]       t_index,
   input  logic [63:0]      t_data,
+
+  // terms of the running pass's context for the lanes
   input  logic             read_ctx,
   output logic [7:0][63:0] t_row,
   output logic [7:0][31:0] u_column,
 
-  // weights of the last weights pass, taken from its u
-  input  logic             weights_load,
-  input  logic [18:0]      rs,
-  input  logic [6:0]       shy,
-  output logic [255:0]     weights_vec,
-  output logic [18:0]      weights_rs,
-  output logic [6:0]       weights_shift
+  // u of the context whose tail ran last, which is the weight vector after a weights pass
+  output logic [255:0]     weights_vec
 );
 
   // every entry is loaded once per pass, so each has its own clock gate
@@ -64,27 +60,6 @@ module engine_term_store (
 
   assign t_row = t_file[read_ctx];
   assign u_column = u_file[read_ctx];
-
-  // weights outputs
-  logic weights_clock;
-
-  clock_gate u_weights_gate (
-    .clk         (clk),
-    .enable      (weights_load),
-    .test_enable (test_enable),
-    .gclk        (weights_clock)
-  );
-
-  always_ff @(posedge weights_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      weights_vec <= '0;
-      weights_rs <= '0;
-      weights_shift <= '0;
-    end else begin
-      weights_vec <= u_file[write_ctx];
-      weights_rs <= rs;
-      weights_shift <= shy;
-    end
-  end
+  assign weights_vec = u_file[write_ctx];
 
 endmodule

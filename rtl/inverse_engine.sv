@@ -230,32 +230,29 @@ module inverse_engine #(
   logic [2:0]       t_we_index;
   logic [63:0]      t_data;
   logic             term_weights;
-  logic             term_finishing;
   logic             weight_zero;
   logic [18:0]      rs;
   logic [6:0]       shy;
 
   engine_term_store u_term_store (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_enable   (test_enable),
-    .write_ctx     (term_ctx),
-    .u_we          (u_we),
-    .u_index       (u_we_index),
-    .u_data        (u_data),
-    .t_we          (t_we),
-    .t_index       (t_we_index),
-    .t_data        (t_data),
-    .read_ctx      (ctx),
-    .t_row         (t_row),
-    .u_column      (u_column),
-    .weights_load  (term_finishing && term_weights),
-    .rs            (rs),
-    .shy           (shy),
-    .weights_vec   (weights_vec),
-    .weights_rs    (weights_rs),
-    .weights_shift (weights_shift)
+    .clk          (clk),
+    .test_enable  (test_enable),
+    .write_ctx    (term_ctx),
+    .u_we         (u_we),
+    .u_index      (u_we_index),
+    .u_data       (u_data),
+    .t_we         (t_we),
+    .t_index      (t_we_index),
+    .t_data       (t_data),
+    .read_ctx     (ctx),
+    .t_row        (t_row),
+    .u_column     (u_column),
+    .weights_vec  (weights_vec)
   );
+
+  // the gain is held in the term until its next pass reaches tick 8
+  assign weights_rs = rs;
+  assign weights_shift = shy;
 
   // lanes and banks: lane l reads bank l of the current copy and writes bank l of the other
   logic [1:0]        lane_rd_en;
@@ -464,7 +461,6 @@ module inverse_engine #(
     .t_we            (t_we),
     .t_we_index      (t_we_index),
     .t_data          (t_data),
-    .finishing       (term_finishing),
     .done            (term_done),
     .weights         (term_weights),
     .weight_zero     (weight_zero),

@@ -118,11 +118,12 @@ module inverse_engine_tb;
     end
   endtask
 
-  // no output is unknown once reset is released (meaningful in a four-state simulator)
+  // no output is unknown after reset, nor the weights while valid (meaningful in a four-state
+  // simulator)
   always @(negedge clk) begin
-    if (cycle > 0 && rst_n && $isunknown({cmd_ready, snap_rd_req, snap_rd_buf, snap_rd_addr, pass_done, weights_valid,
-                             weights_vec, weights_rs, weights_shift, guard_event, weight_zero_event,
-                             update_cycles_max})) begin
+    if (cycle > 0 && rst_n && ($isunknown({cmd_ready, snap_rd_req, snap_rd_buf, snap_rd_addr, pass_done, weights_valid,
+                              guard_event, weight_zero_event, update_cycles_max})
+                               || (weights_valid && $isunknown({weights_vec, weights_rs, weights_shift})))) begin
       fail("an output is unknown");
     end
   end

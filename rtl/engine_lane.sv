@@ -148,23 +148,57 @@ module engine_lane #(
   end
 
   // operand selection
+  // the sums of the operands are formed here, so the operands are selected by the sequencer's
+  // state rather than by the issue, which waits for go; without an issue the operands are unused
   logic [63:0]        pn_buffer [3];
+  logic               t_phase;
+  logic               a_phase;
   logic [63:0]        t_value;
+  logic [63:0]        a_value;
   logic [31:0]        b_value;
+  logic signed [16:0] b_sum;
+  logic signed [16:0] b_difference;
 
+  assign t_phase = phase == PHASE_T && t_left;
+  assign a_phase = phase == PHASE_A || (phase == PHASE_T && !t_left);
   assign t_value = apply ? t_row[t_i] : 64'd0;
+  assign a_value = t_phase ? t_value : pn_buffer[ab_slot];
 
   always_comb begin
-    if (do_t) begin
+    if (t_phase) begin
       b_value = u_column[t_j];
-    end else if (do_a) begin
-      b_value = v[ab_j];
     end else begin
-      b_value = v[ab_i];
+      b_value = v[a_phase ? ab_j : ab_i];
     end
   end
 
+  // the sum of a is kept in two halves, so its carry into bit 17 is added in the product tree
+  function automatic logic [33:0] split_add33(input logic [31:0] x, input logic [31:0] y);
+    logic [17:0] low;
+    logic [15:0] high;
+    low = {1'b0, x[16:0]} + {1'b0, y[16:0]};
+    high = {x[31], x[31:17]} + {y[31], y[31:17]};
+    return {low[17], high, low[16:0]};
+  endfunction
+
+  // b sums, the upper half for both carries in
+  function automatic logic [16:0] add17(input logic [15:0] x, input logic [15:0] y, input logic carry);
+    logic [9:0] low;
+    logic [7:0] high0;
+    logic [7:0] high1;
+    low = {1'b0, x[8:0]} + {1'b0, y[8:0]} + 10'(carry);
+    high0 = {x[15], x[15:9]} + {y[15], y[15:9]};
+    high1 = {x[15], x[15:9]} + {y[15], y[15:9]} + 8'd1;
+    return {low[9] ? high1 : high0, low[8:0]};
+  endfunction
+
+  assign b_sum = add17(b_value[31:16], b_value[15:0], 1'b0);
+  assign b_difference = add17(b_value[31:16], ~b_value[15:0], 1'b1);
+
   // issue stage
+  // the product is formed in three real products (Gauss) from the sums registered here; a T op
+  // and a B op conjugate b, and a B op also conjugates the result, so every op takes the same
+  // sum of a
   logic               op_t;
   logic               op_ab;
   logic               op_diagonal;
@@ -174,11 +208,12 @@ module engine_lane #(
   logic [3:0]         op_pending;
   logic signed [31:0] op_a_re;
   logic signed [31:0] op_a_im;
+  logic signed [32:0] op_a_sum;
+  logic               op_a_carry;
   logic signed [15:0] op_b_re;
-  logic signed [15:0] op_b_im;
-  logic               op_q_negate;
-  logic               op_x_negate;
-  logic               op_y_negate;
+  logic signed [16:0] op_b_x;
+  logic signed [16:0] op_b_y;
+  logic               op_conjugate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,18 +232,15 @@ module engine_lane #(
     op_target <= 8'd1 << (do_b ? ab_j : ab_i);
     op_word <= t_count;
     op_slot <= t_slot;
-    if (do_t) begin
-      op_a_re <= t_value[63:32];
-      op_a_im <= t_value[31:0];
-    end else if (do_a) begin
-      op_a_re <= pn_buffer[ab_slot][63:32];
-      op_a_im <= pn_buffer[ab_slot][31:0];
+    if (do_t || do_a) begin
+      op_a_re <= a_value[63:32];
+      op_a_im <= a_value[31:0];
+      {op_a_carry, op_a_sum} <= split_add33(a_value[63:32], a_value[31:0]);
     end
     op_b_re <= b_value[31:16];
-    op_b_im <= b_value[15:0];
-    op_q_negate <= do_a;
-    op_x_negate <= do_b;
-    op_y_negate <= do_t;
+    op_b_x <= a_phase ? b_difference : b_sum;
+    op_b_y <= a_phase ? b_sum : b_difference;
+    op_conjugate <= !t_phase && !a_phase;
   end
 
   // the read is presented while the T op is fetched, so the element is in the wrapper register
@@ -223,19 +255,20 @@ module engine_lane #(
   logic [51:0] im_carry;
 
   engine_multiplier u_multiplier (
-    .clk      (clk),
-    .a_re     (op_a_re),
-    .a_im     (op_a_im),
-    .b_re     (op_b_re),
-    .b_im     (op_b_im),
-    .q_negate (op_q_negate),
-    .x_negate (op_x_negate),
-    .y_negate (op_y_negate),
-    .round    (op_t),
-    .re_sum   (re_sum),
-    .re_carry (re_carry),
-    .im_sum   (im_sum),
-    .im_carry (im_carry)
+    .clk       (clk),
+    .a_re      (op_a_re),
+    .a_im      (op_a_im),
+    .a_sum     (op_a_sum),
+    .a_carry   (op_a_carry),
+    .b_re      (op_b_re),
+    .b_x       (op_b_x),
+    .b_y       (op_b_y),
+    .conjugate (op_conjugate),
+    .round     (op_t),
+    .re_sum    (re_sum),
+    .re_carry  (re_carry),
+    .im_sum    (im_sum),
+    .im_carry  (im_carry)
   );
 
   logic       m1_t;

@@ -2,25 +2,27 @@ module engine_product_tree #(
   parameter int A_WIDTH = 32,
   parameter int B_WIDTH = 16,
   parameter int PRODUCTS = 2,
-  parameter int WIDTH = 52
+  parameter int WIDTH = 52,
+  parameter int ADDENDS = 1
 ) (
-  input  logic [PRODUCTS-1:0][A_WIDTH-1:0] a,
-  input  logic [PRODUCTS-1:0][B_WIDTH-1:0] b,
-  input  logic [PRODUCTS-1:0]              negate,
-  input  logic [WIDTH-1:0]                 addend,
-  output logic [WIDTH-1:0]                 sum,
-  output logic [WIDTH-1:0]                 carry
+  input  logic [PRODUCTS-1:0][A_WIDTH-1:0]                   a,
+  input  logic [PRODUCTS-1:0][B_WIDTH-1:0]                   b,
+  input  logic [PRODUCTS-1:0]                                negate,
+  input  logic [(ADDENDS > 0 ? ADDENDS : 1) * WIDTH - 1:0]   addend,
+  input  logic [2 * ((B_WIDTH + 1) / 2) - 3:0]               low,
+  output logic [WIDTH-1:0]                                   sum,
+  output logic [WIDTH-1:0]                                   carry
 );
 
-  // sum + carry = addend + the sum of the signed products +-a[k] * b[k], modulo 2^WIDTH;
-  // the caller adds the two rows in the next stage
+  // sum + carry = low + the addends + the sum of the signed products +-a[k] * b[k], modulo
+  // 2^WIDTH; low shares the correction row, below its lowest bit
 
   // radix-4 Booth rows of b; a negated product flips the sign of every digit, so -2^(B_WIDTH-1)
   // needs no extra bit. Each row has its sign bit inverted and one constant row corrects them.
   // The +1 of a negative digit goes into a free bit of the next row, and that of the top digit
   // into the sparse rows that come first.
   localparam int DIGITS = (B_WIDTH + 1) / 2;
-  localparam int SPARSE = PRODUCTS + 1;
+  localparam int SPARSE = PRODUCTS + ADDENDS;
   localparam int ROWS = SPARSE + PRODUCTS * DIGITS;
 
   function automatic logic [WIDTH-1:0] correction();
@@ -90,13 +92,15 @@ module engine_product_tree #(
     assign top_negative[k] = negative[DIGITS - 1];
   end
 
-  assign start_rows[0] = correction() | (WIDTH'(top_negative[0]) << TOP);
+  assign start_rows[0] = correction() | (WIDTH'(top_negative[0]) << TOP) | WIDTH'(low);
 
   for (genvar k = 1; k < PRODUCTS; k++) begin : g_top
     assign start_rows[k] = WIDTH'(top_negative[k]) << TOP;
   end
 
-  assign start_rows[PRODUCTS] = addend;
+  for (genvar k = 0; k < ADDENDS; k++) begin : g_addend
+    assign start_rows[PRODUCTS + k] = addend[k * WIDTH +: WIDTH];
+  end
 
   // carry-save reduction, three rows into two per level
   for (genvar level = 0; level < LEVELS; level++) begin : g_level

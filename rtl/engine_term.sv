@@ -414,6 +414,7 @@ module engine_term (
     .b      (tree_b),
     .negate (tree_negate),
     .addend (tree_addend),
+    .low    ('0),
     .sum    (z_sum),
     .carry  (z_carry)
   );

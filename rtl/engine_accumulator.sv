@@ -26,22 +26,18 @@ module engine_accumulator (
   input  logic [51:0]        lane1_im_carry,
   input  logic [3:0]         lane1_pending,
 
-  // den = s + den_initial as two carry-save rows modulo 2^57, without the last product while
-  // s_last is high and complete while s_ready is high; block exponent valid with s_ready
-  input  logic [56:0]        den_initial,
-  input  logic               den_initial_carry,
+  // the last product of s is in the term's tree registers while s_last is high; block
+  // exponent valid with s_ready
   output logic               s_last,
   output logic               s_ready,
-  output logic [56:0]        s_sum,
-  output logic [56:0]        s_carry,
   output logic [5:0]         b,
 
-  // products of s, formed in the shared tree of the term and registered there
+  // products of s, formed and summed in the shared tree of the term, which takes the initial
+  // term while s_start is high, the cycle before the first product
+  output logic               s_start,
   output logic               product_valid,
   output logic [35:0]        product_q,
   output logic [15:0]        product_v,
-  input  logic [56:0]        product_sum,
-  input  logic [56:0]        product_carry,
 
   // read ports for the normalisation of u and the pending term
   input  logic [2:0]         u_index,
@@ -306,19 +302,20 @@ module engine_accumulator (
 
   // s = sum of v(i).I q(i).I + v(i).Q q(i).Q
   logic        part_valid;
-  logic        part_first;
   logic        part_last;
   logic [35:0] magnitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resolving <= 1'b0;
+      s_start <= 1'b0;
       fin_valid <= 1'b0;
       fin_second <= 1'b0;
       part_valid <= 1'b0;
       s_ready <= 1'b0;
     end else begin
       resolving <= finalize && enable;
+      s_start <= finalize && enable && row == 3'd0;
       fin_valid <= resolving && enable;
       fin_second <= fin_valid && enable;
       part_valid <= product_valid && enable;
@@ -338,7 +335,6 @@ module engine_accumulator (
   logic        sign_im;
 
   always_ff @(posedge clk) begin
-    part_first <= fin_valid && fin_first;
     part_last <= fin_second && fin_last;
     if (fin_valid) begin
       inverted_re <= q_re ^ {36{q_re[35]}};
@@ -363,25 +359,8 @@ module engine_accumulator (
     end
   end
 
-  // |s| < 2^54, so the rows taken modulo 2^57 add up to s sign-extended plus the initial term
-  function automatic logic [113:0] compress4_57(input logic [56:0] a, input logic [56:0] b, input logic [56:0] c,
-                                                input logic [56:0] d);
-    logic [56:0] first_sum;
-    logic [56:0] first_majority;
-    logic [56:0] first_carry;
-    logic [56:0] second_majority;
-    first_sum = a ^ b ^ c;
-    first_majority = (a & b) | (a & c) | (b & c);
-    first_carry = {first_majority[55:0], 1'b0};
-    second_majority = (first_sum & first_carry) | (first_sum & d) | (first_carry & d);
-    return {first_sum ^ first_carry ^ d, second_majority[55:0], 1'b0};
-  endfunction
-
   always_ff @(posedge clk) begin
     if (part_valid) begin
-      {s_sum, s_carry} <= compress4_57(part_first ? den_initial : s_sum,
-                                       part_first ? {56'd0, den_initial_carry} : s_carry, product_sum,
-                                       product_carry);
       b <= exponent;
     end
   end

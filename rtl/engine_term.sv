@@ -4,14 +4,10 @@ module engine_term (
   input  logic               enable,
   input  logic [1:0]         load_sel,
 
-  // den = s + den_initial, accumulated as two carry-save rows; while s_last is high the rows
-  // still lack the last product, which is in the tree registers; results valid with s_ready
-  output logic [56:0]        den_initial,
-  output logic               den_carry,
+  // den = s + den_initial, accumulated in the tree registers; complete while s_last is high,
+  // and results valid with s_ready
   input  logic               s_last,
   input  logic               s_ready,
-  input  logic [56:0]        s_sum,
-  input  logic [56:0]        s_carry,
   input  logic [5:0]         b,
   input  logic [1:0]         kind,
   input  logic               ctx,
@@ -19,11 +15,10 @@ module engine_term (
   input  logic               guarded,
 
   // products of s, taken into the tree while no t component is in it
+  input  logic               s_start,
   input  logic               s_product_valid,
   input  logic [35:0]        s_product_q,
   input  logic [15:0]        s_product_v,
-  output logic [56:0]        s_product_sum,
-  output logic [56:0]        s_product_carry,
 
   // q_r read ports
   output logic [2:0]         u_index,
@@ -64,6 +59,8 @@ module engine_term (
   // denominator; a weights pass takes s itself
   logic [56:0] k_wide;
   logic [56:0] build_term;
+  logic [56:0] den_initial;
+  logic        den_carry;
 
   assign k_wide = {16'd0, k_value};
   assign build_term = 57'd1 << (7'd42 + {4'd0, load_sel, 1'b0});
@@ -121,27 +118,22 @@ module engine_term (
     return {upper[15] ? parts[105:93] : parts[92:80], upper[14:0], lower[14:0], parts[14:0]};
   endfunction
 
-  // with the last product, den = x + y and -den = ~x + ~y + 2. A downdate is guarded when
-  // K - s <= K >> 10, that is when s - K + (K >> 10) >= 0.
+  // den = x + y and -den = ~x + ~y + 2. A downdate is guarded when K - s <= K >> 10, that is
+  // when s - K + (K >> 10) >= 0.
   logic [57:0]   t1_sum;
   logic [57:0]   t1_carry;
-  logic [113:0]  first_rows;
-  logic [56:0]   den_x;
-  logic [56:0]   den_y;
   logic [56:0]   guard_x;
   logic [56:0]   guard_y;
   logic [105:0]  den_parts;
   logic [105:0]  negated_parts;
   logic [105:0]  guard_parts;
 
-  assign first_rows = compress3_57(s_sum, s_carry, t1_sum[56:0]);
-  assign {den_x, den_y} = compress3_57(first_rows[113:57], first_rows[56:0], t1_carry[56:0]);
-  assign {guard_x, guard_y} = compress3_57(den_x, den_y, 57'(k_value[40:10]));
+  assign {guard_x, guard_y} = compress3_57(t1_sum[56:0], t1_carry[56:0], 57'(k_value[40:10]));
 
   always_ff @(posedge clk) begin
     if (s_last) begin
-      den_parts <= split_sum({1'b0, den_x}, {1'b0, den_y}, 2'd0);
-      negated_parts <= split_sum({1'b0, ~den_x}, {1'b0, ~den_y}, 2'd2);
+      den_parts <= split_sum(t1_sum, t1_carry, 2'd0);
+      negated_parts <= split_sum(~t1_sum, ~t1_carry, 2'd2);
       guard_parts <= split_sum({1'b0, guard_x}, {1'b0, guard_y}, 2'd0);
     end
   end
@@ -386,7 +378,7 @@ module engine_term (
   logic [35:0]        tree_a;
   logic [19:0]        tree_b;
   logic               tree_negate;
-  logic [57:0]        tree_addend;
+  logic [115:0]       tree_addend;
   logic [57:0]        z_sum;
   logic [57:0]        z_carry;
   logic               t1_valid;
@@ -397,18 +389,48 @@ module engine_term (
 
   assign round_constant = t_round ? (58'sd1 <<< t_round_bit) : 58'sd0;
 
-  // the tree also forms the products of s; those of the next pass start 18 cycles after its go,
-  // so at least 8 cycles after the last t component has left the tree at tick 23
-  assign tree_a = s_product_valid ? s_product_q : t0_operand;
+  // the tree also forms the products of s and keeps their sum in its output registers, loaded
+  // with den_initial the cycle before the first product; between products it adds nothing. Those
+  // of the next pass start 18 cycles after its go, so at least 8 cycles after the last t
+  // component has left the tree at tick 23.
+  logic        accumulating;
+  logic [57:0] held_sum;
+  logic [57:0] held_carry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulating <= 1'b0;
+    end else if (s_start) begin
+      accumulating <= 1'b1;
+    end else if (s_last || !enable) begin
+      accumulating <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (s_start) begin
+      held_sum = 58'(den_initial);
+      held_carry = 58'(den_carry);
+    end else if (accumulating) begin
+      held_sum = t1_sum;
+      held_carry = t1_carry;
+    end else begin
+      held_sum = round_constant;
+      held_carry = 58'd0;
+    end
+  end
+
+  assign tree_a = s_product_valid ? s_product_q : (accumulating || s_start ? 36'd0 : t0_operand);
   assign tree_b = s_product_valid ? 20'(signed'(s_product_v)) : {1'b0, r};
-  assign tree_negate = !s_product_valid && negative;
-  assign tree_addend = s_product_valid ? 58'd0 : round_constant;
+  assign tree_negate = !s_product_valid && !accumulating && !s_start && negative;
+  assign tree_addend = {held_carry, held_sum};
 
   engine_product_tree #(
     .A_WIDTH  (36),
     .B_WIDTH  (20),
     .PRODUCTS (1),
-    .WIDTH    (58)
+    .WIDTH    (58),
+    .ADDENDS  (2)
   ) u_tree (
     .a      (tree_a),
     .b      (tree_b),
@@ -478,9 +500,6 @@ module engine_term (
       t_hold <= t_value;
     end
   end
-
-  assign s_product_sum = t1_sum[56:0];
-  assign s_product_carry = t1_carry[56:0];
 
   assign t_we = t3_valid && t3_component[0] && forms;
   assign t_we_index = t3_component[3:1];

@@ -11,13 +11,10 @@ module engine_term_store (
   input  logic [2:0]       t_index,
   input  logic [63:0]      t_data,
 
-  // terms of the running pass's context for the lanes
+  // terms of one context for the lanes and the weights
   input  logic             read_ctx,
   output logic [7:0][63:0] t_row,
-  output logic [7:0][31:0] u_column,
-
-  // u of the context whose tail ran last, which is the weight vector after a weights pass
-  output logic [255:0]     weights_vec
+  output logic [7:0][31:0] u_column
 );
 
   // every entry is loaded once per pass, so each has its own clock gate
@@ -60,6 +57,5 @@ module engine_term_store (
 
   assign t_row = t_file[read_ctx];
   assign u_column = u_file[read_ctx];
-  assign weights_vec = u_file[write_ctx];
 
 endmodule

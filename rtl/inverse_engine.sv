@@ -51,6 +51,7 @@ module inverse_engine #(
   logic        take;
   logic        go;
   logic        term_done;
+  logic        weights_hold;
   logic [1:0]  kind;
   logic        ctx;
   logic        first;
@@ -59,7 +60,7 @@ module inverse_engine #(
 
   assign cmd_ready = !held && (!active || operands_free);
   assign take = cmd_valid && cmd_ready && enable;
-  assign go = enable && held && vector_ready && (!active || term_done);
+  assign go = enable && held && vector_ready && (!active || (term_done && !weights_hold));
 
   clock_gate u_command_gate (
     .clk         (clk),
@@ -234,6 +235,13 @@ module inverse_engine #(
   logic [18:0]      rs;
   logic [6:0]       shy;
 
+  // the weights are read through the lanes' port in the cycle of term_done, so a pass on the
+  // other context starts a cycle later
+  logic read_ctx;
+
+  assign weights_hold = term_weights && term_ctx != ctx;
+  assign read_ctx = term_done && term_weights ? term_ctx : ctx;
+
   engine_term_store u_term_store (
     .clk          (clk),
     .test_enable  (test_enable),
@@ -244,11 +252,12 @@ module inverse_engine #(
     .t_we         (t_we),
     .t_index      (t_we_index),
     .t_data       (t_data),
-    .read_ctx     (ctx),
+    .read_ctx     (read_ctx),
     .t_row        (t_row),
-    .u_column     (u_column),
-    .weights_vec  (weights_vec)
+    .u_column     (u_column)
   );
+
+  assign weights_vec = u_column;
 
   // the gain is held in the term until its next pass reaches tick 8
   assign weights_rs = rs;
@@ -359,11 +368,7 @@ module inverse_engine #(
   );
 
   // accumulators, finalize and s
-  logic [56:0]        den_initial;
-  logic               den_initial_carry;
   logic               s_last;
-  logic [56:0]        s_sum;
-  logic [56:0]        s_carry;
   logic [5:0]         b;
   logic [2:0]         u_index;
   logic [2:0]         t_index;
@@ -372,10 +377,9 @@ module inverse_engine #(
   logic signed [35:0] t_q_re;
   logic signed [35:0] t_q_im;
   logic               product_valid;
+  logic               s_start;
   logic [35:0]        product_q;
   logic [15:0]        product_v;
-  logic [56:0]        product_sum;
-  logic [56:0]        product_carry;
 
   engine_accumulator u_accumulator (
     .clk                (clk),
@@ -402,18 +406,13 @@ module inverse_engine #(
     .lane1_im_sum       (lane_acc_im_sum[1]),
     .lane1_im_carry     (lane_acc_im_carry[1]),
     .lane1_pending      (lane_acc_pending[1]),
-    .den_initial        (den_initial),
-    .den_initial_carry  (den_initial_carry),
     .s_last             (s_last),
     .s_ready            (s_ready),
-    .s_sum              (s_sum),
-    .s_carry            (s_carry),
     .b                  (b),
     .product_valid      (product_valid),
+    .s_start            (s_start),
     .product_q          (product_q),
     .product_v          (product_v),
-    .product_sum        (product_sum),
-    .product_carry      (product_carry),
     .u_index            (u_index),
     .u_q_re             (u_q_re),
     .u_q_im             (u_q_im),
@@ -428,22 +427,17 @@ module inverse_engine #(
     .rst_n           (rst_n),
     .enable          (enable),
     .load_sel        (load_sel),
-    .den_initial     (den_initial),
-    .den_carry       (den_initial_carry),
     .s_last          (s_last),
     .s_ready         (s_ready),
-    .s_sum           (s_sum),
-    .s_carry         (s_carry),
     .b               (b),
     .kind            (kind),
     .ctx             (ctx),
     .k_value         (k_value),
     .guarded         (guarded[ctx]),
     .s_product_valid (product_valid),
+    .s_start         (s_start),
     .s_product_q     (product_q),
     .s_product_v     (product_v),
-    .s_product_sum   (product_sum),
-    .s_product_carry (product_carry),
     .u_index         (u_index),
     .u_q_re          (u_q_re),
     .u_q_im          (u_q_im),

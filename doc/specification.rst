@@ -228,9 +228,21 @@ elements. The update loop, from the first read of one pass to the first
 read of the next pass on the same context, is at most 72 cycles. The
 longest loop measured since reset is held in ``UPDATE_CYCLES``.
 
+A lane forms its complex product ``a b`` from three real products,
+``k = (a.I + a.Q) b.I``, ``a.Q (b.I + b.Q)`` and ``a.I (b.Q - b.I)``, with
+``I = k - a.Q (b.I + b.Q)`` and ``Q = k + a.I (b.Q - b.I)``. The operand
+sums are formed when the operation is issued. The pending term takes
+``conj(u)`` and the column product ``conj(Pn) v`` is formed as
+``conj(Pn conj(v))``, so every operation needs the sum of the same two
+components of ``a``. The products are exact, so the results are those of
+the four-product form.
+
 Passes are served one at a time. A weights, downdate or correction pass
 whose input is ready goes ahead of a build pass. A build pass ``n`` can
-start once snapshot ``n`` is in the buffer and pass ``n-1`` is done.
+start once snapshot ``n`` is in the buffer and pass ``n-1`` is done. The
+weight vector is read from the pending-term store in the cycle in which
+a weights pass is done, so a pass on the other context starts one cycle
+later. This does not lengthen the update loop.
 
 Beamformer, canceller and sequencer
 -----------------------------------

@@ -181,19 +181,27 @@ module engine_lane #(
     return {low[17], high, low[16:0]};
   endfunction
 
-  // b sums, the upper half for both carries in
-  function automatic logic [16:0] add17(input logic [15:0] x, input logic [15:0] y, input logic carry);
-    logic [9:0] low;
-    logic [7:0] high0;
-    logic [7:0] high1;
-    low = {1'b0, x[8:0]} + {1'b0, y[8:0]} + 10'(carry);
-    high0 = {x[15], x[15:9]} + {y[15], y[15:9]};
-    high1 = {x[15], x[15:9]} + {y[15], y[15:9]} + 8'd1;
-    return {low[9] ? high1 : high0, low[8:0]};
-  endfunction
+  // b sums, the upper half for both carries in. The candidates are kept apart from the
+  // selection; otherwise abc folds the selection into one ripple chain of 17 bits.
+  logic [15:0]            b_re;
+  logic [15:0]            b_im;
+  logic [9:0]             sum_low;
+  logic [9:0]             difference_low;
+  (* keep *) logic [7:0] sum_high0;
+  (* keep *) logic [7:0] sum_high1;
+  (* keep *) logic [7:0] difference_high0;
+  (* keep *) logic [7:0] difference_high1;
 
-  assign b_sum = add17(b_value[31:16], b_value[15:0], 1'b0);
-  assign b_difference = add17(b_value[31:16], ~b_value[15:0], 1'b1);
+  assign b_re = b_value[31:16];
+  assign b_im = b_value[15:0];
+  assign sum_low = {1'b0, b_re[8:0]} + {1'b0, b_im[8:0]};
+  assign sum_high0 = {b_re[15], b_re[15:9]} + {b_im[15], b_im[15:9]};
+  assign sum_high1 = {b_re[15], b_re[15:9]} + {b_im[15], b_im[15:9]} + 8'd1;
+  assign difference_low = {1'b0, b_re[8:0]} + {1'b0, ~b_im[8:0]} + 10'd1;
+  assign difference_high0 = {b_re[15], b_re[15:9]} + {~b_im[15], ~b_im[15:9]};
+  assign difference_high1 = {b_re[15], b_re[15:9]} + {~b_im[15], ~b_im[15:9]} + 8'd1;
+  assign b_sum = {sum_low[9] ? sum_high1 : sum_high0, sum_low[8:0]};
+  assign b_difference = {difference_low[9] ? difference_high1 : difference_high0, difference_low[8:0]};
 
   // issue stage
   // the product is formed in three real products (Gauss) from the sums registered here; a T op

@@ -43,7 +43,9 @@ module engine_term (
   output logic [2:0]         t_we_index,
   output logic [63:0]        t_data,
 
-  // term complete; the gain stays valid until the next pass reaches tick 8
+  // term complete, a cycle after finishing; the gain stays valid until the next pass reaches
+  // tick 8
+  output logic               finishing,
   output logic               done,
   output logic               weights,
   output logic               weight_zero,
@@ -506,8 +508,6 @@ module engine_term (
   assign t_data = {t_hold, t_value};
 
   // t(0) is written at tick 12, so the next pass may fetch it from tick 13
-  logic finishing;
-
   assign finishing = running && tick == 5'd12 && enable;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -236,11 +236,21 @@ module inverse_engine #(
   logic [6:0]       shy;
 
   // the weights are read through the lanes' port in the cycle of term_done, so a pass on the
-  // other context starts a cycle later
+  // other context starts a cycle later; the port's context is registered for its fanout
+  logic term_finishing;
   logic read_ctx;
 
   assign weights_hold = term_weights && term_ctx != ctx;
-  assign read_ctx = term_done && term_weights ? term_ctx : ctx;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ctx <= 1'b0;
+    end else if (term_finishing && term_weights) begin
+      read_ctx <= term_ctx;
+    end else begin
+      read_ctx <= take ? cmd_ctx : ctx;
+    end
+  end
 
   engine_term_store u_term_store (
     .clk          (clk),
@@ -455,6 +465,7 @@ module inverse_engine #(
     .t_we            (t_we),
     .t_we_index      (t_we_index),
     .t_data          (t_data),
+    .finishing       (term_finishing),
     .done            (term_done),
     .weights         (term_weights),
     .weight_zero     (weight_zero),

@@ -40,12 +40,12 @@ module engine_accumulator (
   output logic [15:0]        product_v,
 
   // read ports for the normalisation of u and the pending term
-  input  logic [2:0]         u_index,
-  output logic signed [35:0] u_q_re,
-  output logic signed [35:0] u_q_im,
-  input  logic [2:0]         t_index,
-  output logic signed [35:0] t_q_re,
-  output logic signed [35:0] t_q_im
+  input  logic [2:0]         read_index,
+  output logic signed [35:0] read_q_re,
+  output logic signed [35:0] read_q_im,
+  input  logic               early_row,
+  output logic signed [35:0] early_q_re,
+  output logic signed [35:0] early_q_im
 );
 
   // accumulators, each row as a sum row and a carry into each of its upper three blocks of 13
@@ -295,10 +295,10 @@ module engine_accumulator (
     assign qc_im[k] = row_im_carry;
   end
 
-  assign u_q_re = qs_re[u_index][35:0];
-  assign u_q_im = qs_im[u_index][35:0];
-  assign t_q_re = qs_re[t_index][35:0];
-  assign t_q_im = qs_im[t_index][35:0];
+  assign read_q_re = qs_re[read_index][35:0];
+  assign read_q_im = qs_im[read_index][35:0];
+  assign early_q_re = early_row ? qs_re[1][35:0] : qs_re[0][35:0];
+  assign early_q_im = early_row ? qs_im[1][35:0] : qs_im[0][35:0];
 
   // s = sum of v(i).I q(i).I + v(i).Q q(i).Q
   logic        part_valid;

@@ -347,35 +347,39 @@ module engine_lane #(
     return {a ^ b ^ c, majority[50:0], 1'b0};
   endfunction
 
-  // the difference x + y + 2 in four parts, the upper three for both carries in, joined by carry
-  // selection in the next cycle
-  function automatic logic [93:0] split_sum(input logic [103:0] rows);
+  // the difference x + y + 2 from bit 13 up, in blocks of ten bits whose carries are resolved in
+  // the next cycle; below bit 13 only the carry is kept, which is at most 1 because bit 0 of the
+  // carry row y is zero. Whether a block is all ones is registered with it, so that the carries
+  // are resolved without going through the blocks.
+  function automatic logic [45:0] split_sum(input logic [103:0] rows);
     logic [51:0] x;
     logic [51:0] y;
-    logic [15:0] low;
-    logic [15:0] lower0;
-    logic [15:0] lower1;
-    logic [15:0] upper0;
-    logic [15:0] upper1;
-    logic [6:0]  high0;
-    logic [6:0]  high1;
+    logic [13:0] low;
+    logic [10:0] block1;
+    logic [10:0] block2;
+    logic [10:0] block3;
+    logic [8:0]  block4;
     {x, y} = rows;
-    low = {1'b0, x[14:0]} + {1'b0, y[14:0]} + 16'd2;
-    lower0 = {1'b0, x[29:15]} + {1'b0, y[29:15]};
-    lower1 = {1'b0, x[29:15]} + {1'b0, y[29:15]} + 16'd1;
-    upper0 = {1'b0, x[44:30]} + {1'b0, y[44:30]};
-    upper1 = {1'b0, x[44:30]} + {1'b0, y[44:30]} + 16'd1;
-    high0 = x[51:45] + y[51:45];
-    high1 = x[51:45] + y[51:45] + 7'd1;
-    return {high1, high0, upper1, upper0, lower1, lower0, low};
+    low = {1'b0, x[12:0]} + {1'b0, y[12:0]} + 14'd2;
+    block1 = {1'b0, x[22:13]} + {1'b0, y[22:13]};
+    block2 = {1'b0, x[32:23]} + {1'b0, y[32:23]};
+    block3 = {1'b0, x[42:33]} + {1'b0, y[42:33]};
+    block4 = x[51:43] + y[51:43];
+    return {block3[9:0] == '1, block2[9:0] == '1, block1[9:0] == '1, block3[10], block2[10], block1[10],
+            low[13], block4, block3[9:0], block2[9:0], block1[9:0]};
   endfunction
 
-  function automatic logic [51:0] join_sum(input logic [93:0] parts);
-    logic [15:0] lower;
-    logic [15:0] upper;
-    lower = parts[15] ? parts[47:32] : parts[31:16];
-    upper = lower[15] ? parts[79:64] : parts[63:48];
-    return {upper[15] ? parts[93:87] : parts[86:80], upper[14:0], lower[14:0], parts[14:0]};
+  function automatic logic [38:0] join_sum(input logic [45:0] parts);
+    logic carry1;
+    logic carry2;
+    logic carry3;
+    logic carry4;
+    carry1 = parts[39];
+    carry2 = parts[40] || (parts[43] && carry1);
+    carry3 = parts[41] || (parts[44] && carry2);
+    carry4 = parts[42] || (parts[45] && carry3);
+    return {parts[38:30] + 9'(carry4), parts[29:20] + 10'(carry3), parts[19:10] + 10'(carry2),
+            parts[9:0] + 10'(carry1)};
   endfunction
 
   assign difference_rows_re = compress3({{7{p_re[31]}}, p_re, 13'h1fff}, ~re_sum, ~re_carry);
@@ -394,10 +398,10 @@ module engine_lane #(
   logic        m2_diagonal;
   logic [4:0]  m2_word;
   logic [1:0]  m2_slot;
-  logic [93:0] m2_parts_re;
-  logic [93:0] m2_parts_im;
-  logic [51:0] m2_difference_re;
-  logic [51:0] m2_difference_im;
+  logic [45:0] m2_parts_re;
+  logic [45:0] m2_parts_im;
+  logic [38:0] m2_difference_re;
+  logic [38:0] m2_difference_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -417,8 +421,8 @@ module engine_lane #(
 
   assign m2_difference_re = join_sum(m2_parts_re);
   assign m2_difference_im = join_sum(m2_parts_im);
-  assign pn_re = saturate32(m2_difference_re[51:13]);
-  assign pn_im = m2_diagonal ? 32'sd0 : saturate32(m2_difference_im[51:13]);
+  assign pn_re = saturate32(m2_difference_re);
+  assign pn_im = m2_diagonal ? 32'sd0 : saturate32(m2_difference_im);
 
   always_ff @(posedge clk) begin
     if (m2_t) begin

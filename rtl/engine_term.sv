@@ -20,13 +20,13 @@ module engine_term (
   input  logic [35:0]        s_product_q,
   input  logic [15:0]        s_product_v,
 
-  // q_r read ports
-  output logic [2:0]         u_index,
-  input  logic signed [35:0] u_q_re,
-  input  logic signed [35:0] u_q_im,
-  output logic [2:0]         t_index,
-  input  logic signed [35:0] t_q_re,
-  input  logic signed [35:0] t_q_im,
+  // q_r read ports, one for any row and one for rows 0 and 1
+  output logic [2:0]         read_index,
+  input  logic signed [35:0] read_q_re,
+  input  logic signed [35:0] read_q_im,
+  output logic               early_row,
+  input  logic signed [35:0] early_q_re,
+  input  logic signed [35:0] early_q_im,
 
   // decision, two cycles after s_ready
   output logic               decided,
@@ -192,6 +192,7 @@ module engine_term (
   logic       running;
   logic       u_step;
   logic       t_step;
+  logic [2:0] u_index;
   logic [3:0] t_component;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,7 +213,7 @@ module engine_term (
     end
   end
 
-  // read indices of u and t, registered because they select wide multiplexers
+  // indices of u and t, registered because they select wide multiplexers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       u_index <= '0;
@@ -326,8 +327,8 @@ module engine_term (
   logic [2:0]         u_valid_index;
 
   assign u_step = running && tick >= 5'd1 && tick <= 5'd8;
-  assign u_wide_re = (52'(u_q_re) <<< 16) >>> b_term;
-  assign u_wide_im = (52'(u_q_im) <<< 16) >>> b_term;
+  assign u_wide_re = (52'(read_q_re) <<< 16) >>> b_term;
+  assign u_wide_im = (52'(read_q_im) <<< 16) >>> b_term;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,7 +367,17 @@ module engine_term (
   logic [3:0]         t0_component;
 
   assign t_step = running && tick >= 5'd6 && tick <= 5'd21;
-  assign t_index = t_component[3:1];
+  // u has the read port up to tick 8, so the components of t read before then, which are those of
+  // rows 0 and 1, come from the port for those rows
+  logic               u_phase;
+  logic signed [35:0] t_q_re;
+  logic signed [35:0] t_q_im;
+
+  assign u_phase = tick <= 5'd8;
+  assign read_index = u_phase ? u_index : t_component[3:1];
+  assign early_row = t_component[1];
+  assign t_q_re = u_phase ? early_q_re : read_q_re;
+  assign t_q_im = u_phase ? early_q_im : read_q_im;
 
   always_ff @(posedge clk) begin
     t_raw <= t_component[0] ? t_q_im : t_q_re;

@@ -380,12 +380,12 @@ module inverse_engine #(
   // accumulators, finalize and s
   logic               s_last;
   logic [5:0]         b;
-  logic [2:0]         u_index;
-  logic [2:0]         t_index;
-  logic signed [35:0] u_q_re;
-  logic signed [35:0] u_q_im;
-  logic signed [35:0] t_q_re;
-  logic signed [35:0] t_q_im;
+  logic [2:0]         read_index;
+  logic               early_row;
+  logic signed [35:0] read_q_re;
+  logic signed [35:0] read_q_im;
+  logic signed [35:0] early_q_re;
+  logic signed [35:0] early_q_im;
   logic               product_valid;
   logic               s_start;
   logic [35:0]        product_q;
@@ -423,12 +423,12 @@ module inverse_engine #(
     .s_start            (s_start),
     .product_q          (product_q),
     .product_v          (product_v),
-    .u_index            (u_index),
-    .u_q_re             (u_q_re),
-    .u_q_im             (u_q_im),
-    .t_index            (t_index),
-    .t_q_re             (t_q_re),
-    .t_q_im             (t_q_im)
+    .read_index         (read_index),
+    .read_q_re          (read_q_re),
+    .read_q_im          (read_q_im),
+    .early_row          (early_row),
+    .early_q_re         (early_q_re),
+    .early_q_im         (early_q_im)
   );
 
   // denominator, reciprocal, u and t
@@ -448,12 +448,12 @@ module inverse_engine #(
     .s_start         (s_start),
     .s_product_q     (product_q),
     .s_product_v     (product_v),
-    .u_index         (u_index),
-    .u_q_re          (u_q_re),
-    .u_q_im          (u_q_im),
-    .t_index         (t_index),
-    .t_q_re          (t_q_re),
-    .t_q_im          (t_q_im),
+    .read_index      (read_index),
+    .read_q_re       (read_q_re),
+    .read_q_im       (read_q_im),
+    .early_row       (early_row),
+    .early_q_re      (early_q_re),
+    .early_q_im      (early_q_im),
     .decided         (decided),
     .term_kind       (term_kind),
     .term_ctx        (term_ctx),

@@ -214,8 +214,8 @@ module engine_accumulator (
 
   always_ff @(posedge clk) begin
     if (resolving) begin
-      rounded_re <= {resolve_re_sum + {resolve_re_carry, 12'd0} + 25'(resolve_re_low[13]), resolve_re_low[12:0]};
-      rounded_im <= {resolve_im_sum + {resolve_im_carry, 12'd0} + 25'(resolve_im_low[13]), resolve_im_low[12:0]};
+      rounded_re <= {resolve_re_sum + 25'({resolve_re_carry, 12'd0}) + 25'(resolve_re_low[13]), resolve_re_low[12:0]};
+      rounded_im <= {resolve_im_sum + 25'({resolve_im_carry, 12'd0}) + 25'(resolve_im_low[13]), resolve_im_low[12:0]};
       fin_first <= resolve_row == 3'd0;
       fin_last <= resolve_row == 3'd7;
       fin_row <= resolve_row;

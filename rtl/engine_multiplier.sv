@@ -15,8 +15,9 @@ module engine_multiplier (
   output logic [51:0]        im_carry
 );
 
-  // with k = (a_sum + a_carry 2^17) * b_re (+ 2^12), re = k - a_im * b_y and im = k - a_re * b_x, or
-  // im = -k + a_re * b_x for a conjugated result, each as two carry-save rows modulo 2^52
+  // with k = (a_sum + a_carry 2^17) * b_re (+ 2^12), re = k - a_im * b_y and
+  // im = k - a_re * b_x, or im = -k + a_re * b_x for a conjugated result, each as two
+  // carry-save rows modulo 2^52
   logic [51:0]  shared_sum;
   logic [51:0]  shared_carry;
   logic [51:0]  re_product_sum;

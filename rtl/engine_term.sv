@@ -120,8 +120,8 @@ module engine_term (
     return {upper[15] ? parts[105:93] : parts[92:80], upper[14:0], lower[14:0], parts[14:0]};
   endfunction
 
-  // den = x + y and -den = ~x + ~y + 2. A downdate is guarded when K - s <= K >> 10, that is
-  // when s - K + (K >> 10) >= 0.
+  // den = t1_sum + t1_carry and -den = ~t1_sum + ~t1_carry + 2. A downdate is guarded when
+  // K - s <= K >> 10, that is when s - K + (K >> 10) >= 0.
   logic [57:0]   t1_sum;
   logic [57:0]   t1_carry;
   logic [56:0]   guard_x;

@@ -180,7 +180,7 @@ module engine_accumulator (
   logic signed [37:0] rounded_im;
   logic signed [35:0] q_re;
   logic signed [35:0] q_im;
-  logic [31:0]        v_row;
+  logic [15:0]        v_q;
 
   assign pending_min = (lane0_pending < lane1_pending) ? lane0_pending : lane1_pending;
   assign finalize = finalizing && {1'b0, row} < pending_min && !resolving;
@@ -219,7 +219,10 @@ module engine_accumulator (
       fin_first <= resolve_row == 3'd0;
       fin_last <= resolve_row == 3'd7;
       fin_row <= resolve_row;
-      v_row <= v[resolve_row];
+      product_v <= v[resolve_row][31:16];
+      v_q <= v[resolve_row][15:0];
+    end else if (fin_valid) begin
+      product_v <= v_q;
     end
   end
 
@@ -311,6 +314,7 @@ module engine_accumulator (
       s_start <= 1'b0;
       fin_valid <= 1'b0;
       fin_second <= 1'b0;
+      product_valid <= 1'b0;
       part_valid <= 1'b0;
       s_ready <= 1'b0;
     end else begin
@@ -318,15 +322,16 @@ module engine_accumulator (
       s_start <= finalize && enable && row == 3'd0;
       fin_valid <= resolving && enable;
       fin_second <= fin_valid && enable;
+      product_valid <= (resolving || fin_valid) && enable;
       part_valid <= product_valid && enable;
       s_ready <= part_valid && part_last && enable;
     end
   end
 
   assign s_last = part_valid && part_last;
-  assign product_valid = fin_valid || fin_second;
+  // product_valid is fin_valid || fin_second, and product_v the part of v that goes with
+  // product_q, each registered so that the tree's operand selection starts at a register
   assign product_q = fin_second ? q_im : q_re;
-  assign product_v = fin_second ? v_row[15:0] : v_row[31:16];
 
   // |q| = (q ^ sign) + sign, the increment one cycle later; b is taken with the Q part, after it
   logic [35:0] inverted_re;

@@ -148,23 +148,65 @@ module engine_lane #(
   end
 
   // operand selection
+  // the sums of the operands are formed here, so the operands are selected by the sequencer's
+  // state rather than by the issue, which waits for go; without an issue the operands are unused
   logic [63:0]        pn_buffer [3];
+  logic               t_phase;
+  logic               a_phase;
   logic [63:0]        t_value;
+  logic [63:0]        a_value;
   logic [31:0]        b_value;
+  logic signed [16:0] b_sum;
+  logic signed [16:0] b_difference;
 
+  assign t_phase = phase == PHASE_T && t_left;
+  assign a_phase = phase == PHASE_A || (phase == PHASE_T && !t_left);
   assign t_value = apply ? t_row[t_i] : 64'd0;
+  assign a_value = t_phase ? t_value : pn_buffer[ab_slot];
 
   always_comb begin
-    if (do_t) begin
+    if (t_phase) begin
       b_value = u_column[t_j];
-    end else if (do_a) begin
-      b_value = v[ab_j];
     end else begin
-      b_value = v[ab_i];
+      b_value = v[a_phase ? ab_j : ab_i];
     end
   end
 
+  // the sum of a is kept in two halves, so its carry into bit 17 is added in the product tree
+  function automatic logic [33:0] split_add33(input logic [31:0] x, input logic [31:0] y);
+    logic [17:0] low;
+    logic [15:0] high;
+    low = {1'b0, x[16:0]} + {1'b0, y[16:0]};
+    high = {x[31], x[31:17]} + {y[31], y[31:17]};
+    return {low[17], high, low[16:0]};
+  endfunction
+
+  // b sums, the upper half for both carries in. The candidates are kept apart from the
+  // selection; otherwise abc folds the selection into one ripple chain of 17 bits.
+  logic [15:0]            b_re;
+  logic [15:0]            b_im;
+  logic [9:0]             sum_low;
+  logic [9:0]             difference_low;
+  (* keep *) logic [7:0] sum_high0;
+  (* keep *) logic [7:0] sum_high1;
+  (* keep *) logic [7:0] difference_high0;
+  (* keep *) logic [7:0] difference_high1;
+
+  assign b_re = b_value[31:16];
+  assign b_im = b_value[15:0];
+  assign sum_low = {1'b0, b_re[8:0]} + {1'b0, b_im[8:0]};
+  assign sum_high0 = {b_re[15], b_re[15:9]} + {b_im[15], b_im[15:9]};
+  assign sum_high1 = {b_re[15], b_re[15:9]} + {b_im[15], b_im[15:9]} + 8'd1;
+  assign difference_low = {1'b0, b_re[8:0]} + {1'b0, ~b_im[8:0]} + 10'd1;
+  assign difference_high0 = {b_re[15], b_re[15:9]} + {~b_im[15], ~b_im[15:9]};
+  assign difference_high1 = {b_re[15], b_re[15:9]} + {~b_im[15], ~b_im[15:9]} + 8'd1;
+  assign b_sum = {sum_low[9] ? sum_high1 : sum_high0, sum_low[8:0]};
+  assign b_difference = {difference_low[9] ? difference_high1 : difference_high0, difference_low[8:0]};
+
   // issue stage
+  // the product is formed in three real products (Gauss) from the sums registered here; a T op
+  // and a B op conjugate b, and a B op also conjugates the result, so every op takes the same
+  // sum of a
   logic               op_t;
   logic               op_ab;
   logic               op_diagonal;
@@ -174,11 +216,12 @@ module engine_lane #(
   logic [3:0]         op_pending;
   logic signed [31:0] op_a_re;
   logic signed [31:0] op_a_im;
+  logic signed [32:0] op_a_sum;
+  logic               op_a_carry;
   logic signed [15:0] op_b_re;
-  logic signed [15:0] op_b_im;
-  logic               op_q_negate;
-  logic               op_x_negate;
-  logic               op_y_negate;
+  logic signed [16:0] op_b_x;
+  logic signed [16:0] op_b_y;
+  logic               op_conjugate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,18 +240,15 @@ module engine_lane #(
     op_target <= 8'd1 << (do_b ? ab_j : ab_i);
     op_word <= t_count;
     op_slot <= t_slot;
-    if (do_t) begin
-      op_a_re <= t_value[63:32];
-      op_a_im <= t_value[31:0];
-    end else if (do_a) begin
-      op_a_re <= pn_buffer[ab_slot][63:32];
-      op_a_im <= pn_buffer[ab_slot][31:0];
+    if (do_t || do_a) begin
+      op_a_re <= a_value[63:32];
+      op_a_im <= a_value[31:0];
+      {op_a_carry, op_a_sum} <= split_add33(a_value[63:32], a_value[31:0]);
     end
     op_b_re <= b_value[31:16];
-    op_b_im <= b_value[15:0];
-    op_q_negate <= do_a;
-    op_x_negate <= do_b;
-    op_y_negate <= do_t;
+    op_b_x <= a_phase ? b_difference : b_sum;
+    op_b_y <= a_phase ? b_sum : b_difference;
+    op_conjugate <= !t_phase && !a_phase;
   end
 
   // the read is presented while the T op is fetched, so the element is in the wrapper register
@@ -223,19 +263,20 @@ module engine_lane #(
   logic [51:0] im_carry;
 
   engine_multiplier u_multiplier (
-    .clk      (clk),
-    .a_re     (op_a_re),
-    .a_im     (op_a_im),
-    .b_re     (op_b_re),
-    .b_im     (op_b_im),
-    .q_negate (op_q_negate),
-    .x_negate (op_x_negate),
-    .y_negate (op_y_negate),
-    .round    (op_t),
-    .re_sum   (re_sum),
-    .re_carry (re_carry),
-    .im_sum   (im_sum),
-    .im_carry (im_carry)
+    .clk       (clk),
+    .a_re      (op_a_re),
+    .a_im      (op_a_im),
+    .a_sum     (op_a_sum),
+    .a_carry   (op_a_carry),
+    .b_re      (op_b_re),
+    .b_x       (op_b_x),
+    .b_y       (op_b_y),
+    .conjugate (op_conjugate),
+    .round     (op_t),
+    .re_sum    (re_sum),
+    .re_carry  (re_carry),
+    .im_sum    (im_sum),
+    .im_carry  (im_carry)
   );
 
   logic       m1_t;
@@ -306,35 +347,39 @@ module engine_lane #(
     return {a ^ b ^ c, majority[50:0], 1'b0};
   endfunction
 
-  // the difference x + y + 2 in four parts, the upper three for both carries in, joined by carry
-  // selection in the next cycle
-  function automatic logic [93:0] split_sum(input logic [103:0] rows);
+  // the difference x + y + 2 from bit 13 up, in blocks of ten bits whose carries are resolved in
+  // the next cycle; below bit 13 only the carry is kept, which is at most 1 because bit 0 of the
+  // carry row y is zero. Whether a block is all ones is registered with it, so that the carries
+  // are resolved without going through the blocks.
+  function automatic logic [45:0] split_sum(input logic [103:0] rows);
     logic [51:0] x;
     logic [51:0] y;
-    logic [15:0] low;
-    logic [15:0] lower0;
-    logic [15:0] lower1;
-    logic [15:0] upper0;
-    logic [15:0] upper1;
-    logic [6:0]  high0;
-    logic [6:0]  high1;
+    logic [13:0] low;
+    logic [10:0] block1;
+    logic [10:0] block2;
+    logic [10:0] block3;
+    logic [8:0]  block4;
     {x, y} = rows;
-    low = {1'b0, x[14:0]} + {1'b0, y[14:0]} + 16'd2;
-    lower0 = {1'b0, x[29:15]} + {1'b0, y[29:15]};
-    lower1 = {1'b0, x[29:15]} + {1'b0, y[29:15]} + 16'd1;
-    upper0 = {1'b0, x[44:30]} + {1'b0, y[44:30]};
-    upper1 = {1'b0, x[44:30]} + {1'b0, y[44:30]} + 16'd1;
-    high0 = x[51:45] + y[51:45];
-    high1 = x[51:45] + y[51:45] + 7'd1;
-    return {high1, high0, upper1, upper0, lower1, lower0, low};
+    low = {1'b0, x[12:0]} + {1'b0, y[12:0]} + 14'd2;
+    block1 = {1'b0, x[22:13]} + {1'b0, y[22:13]};
+    block2 = {1'b0, x[32:23]} + {1'b0, y[32:23]};
+    block3 = {1'b0, x[42:33]} + {1'b0, y[42:33]};
+    block4 = x[51:43] + y[51:43];
+    return {block3[9:0] == '1, block2[9:0] == '1, block1[9:0] == '1, block3[10], block2[10], block1[10],
+            low[13], block4, block3[9:0], block2[9:0], block1[9:0]};
   endfunction
 
-  function automatic logic [51:0] join_sum(input logic [93:0] parts);
-    logic [15:0] lower;
-    logic [15:0] upper;
-    lower = parts[15] ? parts[47:32] : parts[31:16];
-    upper = lower[15] ? parts[79:64] : parts[63:48];
-    return {upper[15] ? parts[93:87] : parts[86:80], upper[14:0], lower[14:0], parts[14:0]};
+  function automatic logic [38:0] join_sum(input logic [45:0] parts);
+    logic carry1;
+    logic carry2;
+    logic carry3;
+    logic carry4;
+    carry1 = parts[39];
+    carry2 = parts[40] || (parts[43] && carry1);
+    carry3 = parts[41] || (parts[44] && carry2);
+    carry4 = parts[42] || (parts[45] && carry3);
+    return {parts[38:30] + 9'(carry4), parts[29:20] + 10'(carry3), parts[19:10] + 10'(carry2),
+            parts[9:0] + 10'(carry1)};
   endfunction
 
   assign difference_rows_re = compress3({{7{p_re[31]}}, p_re, 13'h1fff}, ~re_sum, ~re_carry);
@@ -353,10 +398,10 @@ module engine_lane #(
   logic        m2_diagonal;
   logic [4:0]  m2_word;
   logic [1:0]  m2_slot;
-  logic [93:0] m2_parts_re;
-  logic [93:0] m2_parts_im;
-  logic [51:0] m2_difference_re;
-  logic [51:0] m2_difference_im;
+  logic [45:0] m2_parts_re;
+  logic [45:0] m2_parts_im;
+  logic [38:0] m2_difference_re;
+  logic [38:0] m2_difference_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,8 +421,8 @@ module engine_lane #(
 
   assign m2_difference_re = join_sum(m2_parts_re);
   assign m2_difference_im = join_sum(m2_parts_im);
-  assign pn_re = saturate32(m2_difference_re[51:13]);
-  assign pn_im = m2_diagonal ? 32'sd0 : saturate32(m2_difference_im[51:13]);
+  assign pn_re = saturate32(m2_difference_re);
+  assign pn_im = m2_diagonal ? 32'sd0 : saturate32(m2_difference_im);
 
   always_ff @(posedge clk) begin
     if (m2_t) begin

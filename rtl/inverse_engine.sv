@@ -51,6 +51,7 @@ module inverse_engine #(
   logic        take;
   logic        go;
   logic        term_done;
+  logic        weights_hold;
   logic [1:0]  kind;
   logic        ctx;
   logic        first;
@@ -59,7 +60,7 @@ module inverse_engine #(
 
   assign cmd_ready = !held && (!active || operands_free);
   assign take = cmd_valid && cmd_ready && enable;
-  assign go = enable && held && vector_ready && (!active || term_done);
+  assign go = enable && held && vector_ready && (!active || (term_done && !weights_hold));
 
   clock_gate u_command_gate (
     .clk         (clk),
@@ -230,32 +231,47 @@ module inverse_engine #(
   logic [2:0]       t_we_index;
   logic [63:0]      t_data;
   logic             term_weights;
-  logic             term_finishing;
   logic             weight_zero;
   logic [18:0]      rs;
   logic [6:0]       shy;
 
+  // the weights are read through the lanes' port in the cycle of term_done, so a pass on the
+  // other context starts a cycle later; the port's context is registered for its fanout
+  logic term_finishing;
+  logic read_ctx;
+
+  assign weights_hold = term_weights && term_ctx != ctx;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ctx <= 1'b0;
+    end else if (term_finishing && term_weights) begin
+      read_ctx <= term_ctx;
+    end else begin
+      read_ctx <= take ? cmd_ctx : ctx;
+    end
+  end
+
   engine_term_store u_term_store (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_enable   (test_enable),
-    .write_ctx     (term_ctx),
-    .u_we          (u_we),
-    .u_index       (u_we_index),
-    .u_data        (u_data),
-    .t_we          (t_we),
-    .t_index       (t_we_index),
-    .t_data        (t_data),
-    .read_ctx      (ctx),
-    .t_row         (t_row),
-    .u_column      (u_column),
-    .weights_load  (term_finishing && term_weights),
-    .rs            (rs),
-    .shy           (shy),
-    .weights_vec   (weights_vec),
-    .weights_rs    (weights_rs),
-    .weights_shift (weights_shift)
+    .clk          (clk),
+    .test_enable  (test_enable),
+    .write_ctx    (term_ctx),
+    .u_we         (u_we),
+    .u_index      (u_we_index),
+    .u_data       (u_data),
+    .t_we         (t_we),
+    .t_index      (t_we_index),
+    .t_data       (t_data),
+    .read_ctx     (read_ctx),
+    .t_row        (t_row),
+    .u_column     (u_column)
   );
+
+  assign weights_vec = u_column;
+
+  // the gain is held in the term until its next pass reaches tick 8
+  assign weights_rs = rs;
+  assign weights_shift = shy;
 
   // lanes and banks: lane l reads bank l of the current copy and writes bank l of the other
   logic [1:0]        lane_rd_en;
@@ -362,23 +378,18 @@ module inverse_engine #(
   );
 
   // accumulators, finalize and s
-  logic [56:0]        den_initial;
-  logic               den_initial_carry;
   logic               s_last;
-  logic [56:0]        s_sum;
-  logic [56:0]        s_carry;
   logic [5:0]         b;
-  logic [2:0]         u_index;
-  logic [2:0]         t_index;
-  logic signed [35:0] u_q_re;
-  logic signed [35:0] u_q_im;
-  logic signed [35:0] t_q_re;
-  logic signed [35:0] t_q_im;
+  logic [2:0]         read_index;
+  logic               early_row;
+  logic signed [35:0] read_q_re;
+  logic signed [35:0] read_q_im;
+  logic signed [35:0] early_q_re;
+  logic signed [35:0] early_q_im;
   logic               product_valid;
+  logic               s_start;
   logic [35:0]        product_q;
   logic [15:0]        product_v;
-  logic [56:0]        product_sum;
-  logic [56:0]        product_carry;
 
   engine_accumulator u_accumulator (
     .clk                (clk),
@@ -405,24 +416,19 @@ module inverse_engine #(
     .lane1_im_sum       (lane_acc_im_sum[1]),
     .lane1_im_carry     (lane_acc_im_carry[1]),
     .lane1_pending      (lane_acc_pending[1]),
-    .den_initial        (den_initial),
-    .den_initial_carry  (den_initial_carry),
     .s_last             (s_last),
     .s_ready            (s_ready),
-    .s_sum              (s_sum),
-    .s_carry            (s_carry),
     .b                  (b),
     .product_valid      (product_valid),
+    .s_start            (s_start),
     .product_q          (product_q),
     .product_v          (product_v),
-    .product_sum        (product_sum),
-    .product_carry      (product_carry),
-    .u_index            (u_index),
-    .u_q_re             (u_q_re),
-    .u_q_im             (u_q_im),
-    .t_index            (t_index),
-    .t_q_re             (t_q_re),
-    .t_q_im             (t_q_im)
+    .read_index         (read_index),
+    .read_q_re          (read_q_re),
+    .read_q_im          (read_q_im),
+    .early_row          (early_row),
+    .early_q_re         (early_q_re),
+    .early_q_im         (early_q_im)
   );
 
   // denominator, reciprocal, u and t
@@ -431,28 +437,23 @@ module inverse_engine #(
     .rst_n           (rst_n),
     .enable          (enable),
     .load_sel        (load_sel),
-    .den_initial     (den_initial),
-    .den_carry       (den_initial_carry),
     .s_last          (s_last),
     .s_ready         (s_ready),
-    .s_sum           (s_sum),
-    .s_carry         (s_carry),
     .b               (b),
     .kind            (kind),
     .ctx             (ctx),
     .k_value         (k_value),
     .guarded         (guarded[ctx]),
     .s_product_valid (product_valid),
+    .s_start         (s_start),
     .s_product_q     (product_q),
     .s_product_v     (product_v),
-    .s_product_sum   (product_sum),
-    .s_product_carry (product_carry),
-    .u_index         (u_index),
-    .u_q_re          (u_q_re),
-    .u_q_im          (u_q_im),
-    .t_index         (t_index),
-    .t_q_re          (t_q_re),
-    .t_q_im          (t_q_im),
+    .read_index      (read_index),
+    .read_q_re       (read_q_re),
+    .read_q_im       (read_q_im),
+    .early_row       (early_row),
+    .early_q_re      (early_q_re),
+    .early_q_im      (early_q_im),
     .decided         (decided),
     .term_kind       (term_kind),
     .term_ctx        (term_ctx),

@@ -150,3 +150,90 @@ clean:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# project checks on the latest database: scan shift, unknowns after reset, rule reports
+LATEST_ODB := $(firstword $(wildcard $(FLOW)/final.odb $(FLOW)/routed.odb) $(FLOW)/placed.odb)
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_NOISE := ifnone with an edge|Timing checks are not supported|constant selects in always
+
+.PHONY: scan-netlist scan-sim scan-sim-fails xsim xsim-fails rule-reports rule-reports-fails
+
+# scan shift through every chain
+# Icarus, because only a four-state simulator shows an unknown bit. A run takes 10 to 15
+# minutes at 116,000 cells.
+SCAN_ODB ?= $(LATEST_ODB)
+SCAN := build/scan
+scan_run = iverilog -g2012 -gspecify -DFUNCTIONAL -I $(SCAN) -s scan_tb -o $(1)/scan.vvp \
+    tests/scan/scan_tb.sv $(1)/netlist.v $(CELL_MODELS) > $(1)/compile.log 2>&1 \
+    || (grep -Ev '$(SIM_NOISE)' $(1)/compile.log | tail -20; exit 1); \
+  timeout 3600 vvp -n $(1)/scan.vvp > $(1)/run.log 2>&1; echo "exit $$?" >> $(1)/run.log; \
+  grep -v 'SDF ERROR' $(1)/run.log | tail -12
+
+# The checks take the database as it stands and never rebuild it.
+scan-netlist:
+	@mkdir -p $(SCAN)
+	SCAN_ODB=$(SCAN_ODB) $(OPENROAD) scripts/scan_netlist.tcl > $(SCAN)/netlist.log 2>&1 || (tail -20 $(SCAN)/netlist.log; exit 1)
+	@tail -1 $(SCAN)/netlist.log
+
+scan-sim: scan-netlist
+	@$(call scan_run,$(SCAN))
+	@if grep -q 'SDF ERROR' $(SCAN)/run.log; then echo "the clock-to-output delays did not all apply"; exit 1; fi
+	grep -q 'scan shift passed' $(SCAN)/run.log && grep -qx 'exit 0' $(SCAN)/run.log
+
+scan-sim-fails: scan-netlist
+	@mkdir -p $(SCAN)/doctored
+	tclsh scripts/doctor_scan.tcl $(SCAN)/netlist.v $(SCAN)/chains.svh $(SCAN)/doctored/netlist.v
+	@$(call scan_run,$(SCAN)/doctored)
+	@if grep -q 'scan shift passed' $(SCAN)/doctored/run.log; then echo "the scan simulation passed a doctored netlist"; exit 1; fi
+	grep -q 'FAIL scan_out\[2\] is known after' $(SCAN)/doctored/run.log
+	grep -Eq 'FAIL chain 5 position 70[01] holds' $(SCAN)/doctored/run.log
+
+# unknowns on the control outputs after reset, on the RTL or with XSIM_NETLIST on a netlist
+XSIM_NETLIST ?=
+XSIM_CYCLES ?= 24000
+XSIM := build/xsim
+xsim_run = iverilog -g2012 -DFUNCTIONAL -s xsim_tb -o $(1)/xsim.vvp tests/xsim/xsim_tb.sv $(2) $(CELL_MODELS) \
+    > $(1)/compile.log 2>&1 || (grep -Ev '$(SIM_NOISE)' $(1)/compile.log | tail -20; exit 1); \
+  timeout 3600 vvp -n $(1)/xsim.vvp +cycles=$(XSIM_CYCLES) > $(1)/run.log 2>&1; echo "exit $$?" >> $(1)/run.log; \
+  tail -6 $(1)/run.log
+
+xsim:
+	@mkdir -p $(XSIM)
+	@$(call xsim_run,$(XSIM),$(if $(XSIM_NETLIST),$(XSIM_NETLIST),$(RTL)))
+	grep -q 'x check passed' $(XSIM)/run.log && grep -qx 'exit 0' $(XSIM)/run.log
+
+# the register port's acknowledge without its reset
+xsim-fails:
+	@mkdir -p $(XSIM)/doctored
+	sed '/if (!port_rst_n) begin/,/end else begin/{/reg_ack <= 1.b0;/d}' rtl/register_port.sv > $(XSIM)/doctored/register_port.sv
+	@if cmp -s rtl/register_port.sv $(XSIM)/doctored/register_port.sv; then echo "the reset was not removed"; exit 1; fi
+	@$(call xsim_run,$(XSIM)/doctored,$(filter-out rtl/register_port.sv,$(RTL)) $(XSIM)/doctored/register_port.sv)
+	@if grep -q 'x check passed' $(XSIM)/doctored/run.log; then echo "the x check passed without the reset"; exit 1; fi
+	grep -q 'reg_ack x' $(XSIM)/doctored/run.log
+
+# rule reports: clock layers, reserved Metal5 tracks, padding
+RULES_ODB ?= $(LATEST_ODB)
+RULES := build/rules
+RULE_REPORTS := clock_layers reserved_tracks padding
+rule_report = if RULES_ODB=$(2) RULES_OUT=$(1) $(OPENROAD) scripts/report_$(3).tcl > $(1)/$(3).log 2>&1; \
+  then echo "$(3): PASS"; else echo "$(3): FAIL"; fi | tee -a $(1)/results.txt
+
+rule-reports:
+	@mkdir -p $(RULES)
+	@rm -f $(RULES)/results.txt
+	@$(foreach report,$(RULE_REPORTS),$(call rule_report,$(RULES),$(RULES_ODB),$(report));)
+	@! grep -q FAIL $(RULES)/results.txt
+
+rule-reports-fails:
+	@mkdir -p $(RULES)/doctored
+	@rm -f $(RULES)/doctored/results.txt
+	RULES_ODB=$(RULES_ODB) RULES_OUT=$(RULES)/doctored $(OPENROAD) scripts/doctor_rules.tcl > $(RULES)/doctored/doctor.log 2>&1 \
+	  || (tail -20 $(RULES)/doctored/doctor.log; exit 1)
+	@$(foreach report,$(RULE_REPORTS),$(call rule_report,$(RULES)/doctored,$(RULES)/doctored/doctored.odb,$(report));)
+	@if grep -q PASS $(RULES)/doctored/results.txt; then echo "a rule report passed a doctored database"; exit 1; fi
+	grep -q '^clk has 5.00 um on Metal2' $(RULES)/doctored/clock_layers.rpt
+	grep -q '^supply wire   VDD .* on the track at y = 504.0' $(RULES)/doctored/reserved_tracks.rpt
+	grep -q 'are 0.00 um apart' $(RULES)/doctored/padding.rpt

@@ -55,8 +55,8 @@ while {[llength $queue] > 0} {
 }
 
 # layers of each net above the leaves
-# Wires run on Metal4 and Metal5. Below Metal4 only vias and segments of at most 1 um,
-# the via stacks and stubs that reach a buffer's pin, are allowed; nothing runs above Metal5.
+# Wires run on Metal4 and Metal5. Below Metal4 only vias and segments of at most 1 um are
+# allowed, as the via stacks and stubs that reach a buffer's pin. Nothing runs above Metal5.
 set lowest [[$tech findLayer Metal4] getRoutingLevel]
 set highest [[$tech findLayer Metal5] getRoutingLevel]
 set stub_limit [expr {round(1.0 * $dbu)}]

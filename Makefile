@@ -192,12 +192,14 @@ scan-sim-fails: scan-netlist
 	grep -Eq 'FAIL chain 5 position 70[01] holds' $(SCAN)/doctored/run.log
 
 # unknowns on the control outputs after reset, on the RTL or with XSIM_NETLIST on a netlist
+# (XSIM_FLAGS=+chains for one with its chains stitched)
 XSIM_NETLIST ?=
 XSIM_CYCLES ?= 24000
+XSIM_FLAGS ?=
 XSIM := build/xsim
 xsim_run = iverilog -g2012 -DFUNCTIONAL -s xsim_tb -o $(1)/xsim.vvp tests/xsim/xsim_tb.sv $(2) $(CELL_MODELS) \
     > $(1)/compile.log 2>&1 || (grep -Ev '$(SIM_NOISE)' $(1)/compile.log | tail -20; exit 1); \
-  timeout 3600 vvp -n $(1)/xsim.vvp +cycles=$(XSIM_CYCLES) > $(1)/run.log 2>&1; echo "exit $$?" >> $(1)/run.log; \
+  timeout 3600 vvp -n $(1)/xsim.vvp +cycles=$(XSIM_CYCLES) $(XSIM_FLAGS) > $(1)/run.log 2>&1; echo "exit $$?" >> $(1)/run.log; \
   tail -6 $(1)/run.log
 
 xsim:

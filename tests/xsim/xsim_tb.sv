@@ -57,7 +57,10 @@ module xsim_tb;
   end
 
   // control outputs, at every edge of either clock once both resets have acted
+  // In a netlist with its chains stitched, scan_out is the last flop of a chain and no
+  // control output in functional mode, so +chains leaves it out.
   bit checking = 1'b0;
+  bit chains = $test$plusargs("chains");
   int errors = 0;
   int checks = 0;
   int symbols = 0;
@@ -66,7 +69,7 @@ module xsim_tb;
     if (checking) begin
       checks++;
       symbols += !clk && sym_valid === 1'b1;
-      if ((^{sym_valid, reg_ack, scan_out}) === 1'bx) begin
+      if ((^{sym_valid, reg_ack, chains ? 9'b0 : scan_out}) === 1'bx) begin
         errors++;
         if (errors <= REPORT_LIMIT) begin
           $display("FAIL at %0.1f ns: sym_valid %b reg_ack %b scan_out %b (rst_n %b, rst_reg_n %b)",
@@ -163,7 +166,11 @@ module xsim_tb;
       $display("x check failed: %0d of %0d samples unknown, %0d accesses lost", errors, checks, lost);
       $fatal(1);
     end
-    $display("x check passed: %0d samples of sym_valid, reg_ack and scan_out, %0d symbols", checks, symbols);
+    if (chains) begin
+      $display("x check passed: %0d samples of sym_valid and reg_ack, %0d symbols", checks, symbols);
+    end else begin
+      $display("x check passed: %0d samples of sym_valid, reg_ack and scan_out, %0d symbols", checks, symbols);
+    end
     $finish;
   end
 

@@ -3,7 +3,9 @@ open_stage placed
 
 # clock tree
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters take at most 8
-# sinks. Clock nets above the leaves keep to Metal4 and Metal5 (yield rules).
+# sinks. Clock nets above the leaves keep to Metal4 and Metal5 (yield rules). Wide clock
+# rules on those two layers left global routing congested in the term store, where the
+# router disabled them net by net in round after round, so the tree takes none.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -11,7 +13,7 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 \
-  -balance_levels \
+  -apply_ndr none \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

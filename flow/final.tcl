@@ -7,6 +7,15 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# A net that shares its name with an instance is one object to a Verilog reader, so
+# such nets get a suffix before the netlist is written.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # hand-off views of the layout; the GDS is streamed from the DEF
 write_db build/flow/final.odb
 write_def build/flow/final.def

@@ -12,6 +12,32 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 
+# leaf clock nets
+# The yield rule holds the clock nets above the leaf buffers to Metal4 and Metal5. A
+# leaf net, whose loads are registers and memories only, routes as a signal, so that
+# its pin access on the lower layers does not crowd Metal4 and Metal5 in the dense
+# register banks.
+set leaf_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ((![$master isSequential] && ![$master isBlock]) || [string match *lgcp* [$master getName]])} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf} {
+    $net setSigType SIGNAL
+    $net setNonDefaultRule NULL
+    incr leaf_nets
+  }
+}
+puts "$leaf_nets leaf clock nets route as signals"
+
 global_route \
   -congestion_iterations 10 \
   -congestion_report_file build/flow/congestion.rpt \

@@ -181,6 +181,7 @@ module engine_accumulator (
   logic signed [35:0] q_re;
   logic signed [35:0] q_im;
   logic [15:0]        v_q;
+  logic [31:0]        v_resolve;
 
   assign pending_min = (lane0_pending < lane1_pending) ? lane0_pending : lane1_pending;
   assign finalize = finalizing && {1'b0, row} < pending_min && !resolving;
@@ -212,6 +213,8 @@ module engine_accumulator (
     end
   end
 
+  assign v_resolve = v[resolve_row];
+
   always_ff @(posedge clk) begin
     if (resolving) begin
       rounded_re <= {resolve_re_sum + 25'({resolve_re_carry, 12'd0}) + 25'(resolve_re_low[13]), resolve_re_low[12:0]};
@@ -219,8 +222,8 @@ module engine_accumulator (
       fin_first <= resolve_row == 3'd0;
       fin_last <= resolve_row == 3'd7;
       fin_row <= resolve_row;
-      product_v <= v[resolve_row][31:16];
-      v_q <= v[resolve_row][15:0];
+      product_v <= v_resolve[31:16];
+      v_q <= v_resolve[15:0];
     end else if (fin_valid) begin
       product_v <= v_q;
     end

@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/imbabura_sic.sdc
 SETUP := flow/setup.tcl flow/yield_rules.tcl
 
-.PHONY: all synth global place cts grt route final gds signoff picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
+.PHONY: all synth global place cts grt route final gds signoff power-sources check-power-sources picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
 all: gds
 
 # Each stage reruns only when the content of its inputs changes. A stage's
@@ -184,6 +184,8 @@ ci:
 	@$(call ci_step,cases,python3 model/gen_cases.py --check)
 	@$(call ci_step,engine,$(MAKE) --no-print-directory engine-unit)
 	@$(call ci_step,function,signoff run signoff/imbabura_sic.toml --only $(CI_CHECKS) --out build/signoff_ci_function)
+	@$(call ci_step,xsim,$(MAKE) --no-print-directory xsim)
+	@$(call ci_step,xsim-fails,$(MAKE) --no-print-directory xsim-fails)
 	@$(call ci_step,flow,$(MAKE) --no-print-directory global NUM_CORES=$(CI_CORES))
 	@$(call ci_step,early,signoff run signoff/imbabura_sic.toml --early $(CI_DATABASE) --out build/signoff_ci_early)
 	@$(call ci_step,floorplan,$(MAKE) --no-print-directory -o $(CI_DATABASE) check-floorplan CHECK_ODB=$(CI_DATABASE) NUM_CORES=$(CI_CORES))
@@ -293,3 +295,25 @@ rule-reports-fails:
 	grep -q '^clk has 5.00 um on Metal2' $(RULES)/doctored/clock_layers.rpt
 	grep -q '^supply wire   VDD .* on the track at y = 504.0' $(RULES)/doctored/reserved_tracks.rpt
 	grep -q 'are 0.00 um apart' $(RULES)/doctored/padding.rpt
+
+# sign-off: the GDS from a clean checkout, the sign-off command in every mode and corner,
+# then the project's own checks on the final database. Every step runs and is reported.
+SIGNOFF_LOGS := build/signoff_steps
+signoff: $(FLOW)/final.gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/steps.txt
+	@$(call signoff_step,power-sources,$(MAKE) --no-print-directory check-power-sources)
+	@$(call signoff_step,signoff,signoff run signoff/imbabura_sic.toml)
+	@$(call signoff_step,rule-reports,$(MAKE) --no-print-directory rule-reports)
+	@$(call signoff_step,rule-reports-fails,$(MAKE) --no-print-directory rule-reports-fails)
+	@$(call signoff_step,xsim,$(MAKE) --no-print-directory xsim)
+	@$(call signoff_step,xsim-netlist,$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(FLOW)/synth.v)
+	@$(call signoff_step,scan-sim,$(MAKE) --no-print-directory scan-sim)
+	@$(call signoff_step,scan-sim-fails,$(MAKE) --no-print-directory scan-sim-fails)
+	@passed=$$(grep -c ' PASS ' $(SIGNOFF_LOGS)/steps.txt); failed=$$(grep -c ' FAIL ' $(SIGNOFF_LOGS)/steps.txt); \
+	  echo "signoff steps: $$passed passed, $$failed failed"; tail -1 $(SIGNOFF_LOGS)/signoff.log; test $$failed -eq 0
+
+signoff_step = start=$$(date +%s); \
+  if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+  echo "$(1) $$result $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_LOGS)/steps.txt; \
+  echo "signoff $(1): $$result"

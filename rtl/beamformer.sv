@@ -207,6 +207,7 @@ module beamformer (
     .b      (operand_c),
     .negate (1'b0),
     .addend ('0),
+    .low    ('0),
     .sum    (k1_sum_next),
     .carry  (k1_carry_next)
   );
@@ -221,6 +222,7 @@ module beamformer (
     .b      (operand_dc),
     .negate (1'b0),
     .addend ('0),
+    .low    ('0),
     .sum    (k2_sum_next),
     .carry  (k2_carry_next)
   );
@@ -235,6 +237,7 @@ module beamformer (
     .b      (operand_cd),
     .negate (1'b0),
     .addend ('0),
+    .low    ('0),
     .sum    (k3_sum_next),
     .carry  (k3_carry_next)
   );
@@ -303,6 +306,7 @@ module beamformer (
     .b      ({1'b0, gain_factor}),
     .negate (1'b0),
     .addend (rounding_term),
+    .low    ('0),
     .sum    (piece_sum),
     .carry  (piece_carry)
   );

@@ -254,6 +254,7 @@ module canceller (
     .b      (channel_component),
     .negate (1'b0),
     .addend (25'd8),
+    .low    ('0),
     .sum    (product_sum_next),
     .carry  (product_carry_next)
   );

@@ -20,7 +20,7 @@ detailed_placement
 # sizing alone, with the cells in their legal places.
 set chain_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match "rebuffer*" [$inst getName]]} {
+  if {[string match "*rebuffer*" [$inst getName]]} {
     lappend chain_buffers [$inst getName]
   }
 }

@@ -17,11 +17,12 @@ detailed_placement
 # buffer chains
 # repair_timing strings rebuffer cells along side paths, and legalization spreads them
 # until the path is worse than before repair. Take the chains out and repair again by
-# sizing alone, with the cells in their legal places.
+# sizing alone, with the cells in their legal places. The database escapes the brackets
+# of names inside modules, and the timer takes them plain.
 set chain_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match "*rebuffer*" [$inst getName]]} {
-    lappend chain_buffers [$inst getName]
+    lappend chain_buffers [string map {\\ {}} [$inst getName]]
   }
 }
 puts "rebuffer cells after the first repair: [llength $chain_buffers]"

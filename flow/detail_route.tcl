@@ -2,26 +2,35 @@ source flow/setup.tcl
 open_stage grt
 
 # detailed routing
-# Layers as at global routing; the router's own checker writes its markers.
+# Layers as at global routing; the router's own checker writes its markers. A bounded
+# number of search iterations (DROUTE_END_ITER) gives a routed database in known time
+# while global routing still overflows; the stock bound is 64.
+set end_iteration 64
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set end_iteration $::env(DROUTE_END_ITER)
+}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
-detailed_route \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer TopMetal1 \
-  -output_drc build/flow/route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -save_guide_updates \
-  -verbose 1
-
-# antennas left after routing
-# Each repair costs another routing pass, so it runs only while violations remain.
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+proc route_all {end_iteration} {
   detailed_route \
     -bottom_routing_layer Metal2 \
     -top_routing_layer TopMetal1 \
     -output_drc build/flow/route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -droute_end_iter $end_iteration \
     -save_guide_updates \
     -verbose 1
+}
+route_all $end_iteration
+
+# antennas left after routing
+# Each repair costs another routing pass, so it runs only while violations remain.
+set rounds 2
+if {[info exists ::env(ANTENNA_ROUNDS)]} {
+  set rounds $::env(ANTENNA_ROUNDS)
+}
+for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  route_all $end_iteration
 }
 check_antennas -report_file build/flow/route_antennas.rpt
 

@@ -47,9 +47,13 @@ global_route \
 
 # antennas
 # Diodes go in before detailed routing, so that the router connects them in one pass.
+# With overflow left, the incremental reroute after the diodes takes longer than the
+# whole global route; ANTENNA_ROUNDS=0 leaves the repair out.
 estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-detailed_placement
+if {![info exists ::env(ANTENNA_ROUNDS)] || $::env(ANTENNA_ROUNDS) > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 

@@ -9,44 +9,62 @@ another: MMSE beamforming, hard decisions, cancellation from the stored
 window, and a downdate and correction of the inverse before the next user.
 It is delivered flat, with ten SRAMs, scan and clock gating.
 
-![placed layout](runs/r04_placed.png)
+![placed layout](runs/r06_placed.png)
 
-The block is not signed off. The RTL passes every bench run and the flow
-reaches detailed placement, but the design is over three times its
-planned size and misses timing at placement (see Status).
+The block is not signed off. The RTL passes every bench run and every
+function check of the sign-off command, and fits its size ceiling; the flow
+reaches the clock tree and global routing, but timing and routing
+congestion are open (see Status).
 
 ## Targets
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | bench workload, commit c83fc4a |
-| first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | bench workload, commit c83fc4a |
-| last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | bench workload, commit c83fc4a |
-| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -8.655 ns (TNS -1,574 ns) | r04, commit 8bf9732 |
-| planned size | about 31,000 cells, ceiling 62,000 | 101,529 cells synthesized | r03, commit 10fa975 |
-| utilization at the outline | 52% | 52.0% at floorplan, 59.8% placed | r04 |
-| band density after placement | about 60% at most | T 58.3, M 51.6, S 16.8, spine 41.3% | r04 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants, commit 62c941c |
-| coverage | 90% of lines and branches | passed | signoff coverage, commit 0c8b88c |
+| update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | signoff bench, commit ffa4d94 |
+| first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | signoff bench, commit ffa4d94 |
+| last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, commit ffa4d94 |
+| synthesized size | 1.5 times the planned 62,000 cells at most | 90,433 logic cells (passes) | signoff size, r06, commit ffa4d94 |
+| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.189 ns (r05), -2.742 ns (r06, smaller engine) | r05 e36e6fd, r06 ffa4d94 |
+| main clock, slow corner, after the clock tree | no negative slack at sign-off | -3.393 ns, TNS -1,153 ns, hold +0.030 ns | r06 |
+| global route overflow | none | 22,879 (Metal4 7,209, Metal5 8,881) | r06 |
+| utilization at the outline | 52% | 52.0% at floorplan, 59.3% placed | r06 |
+| band density after placement | about 60% at most | T 56.7, M 50.5, S 17.3, spine 41.4% | r06 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, commit 849bf2c |
+| coverage | 90% of lines and branches | passed | signoff coverage, commit 849bf2c |
+| gate-level bench on the synthesized netlist | every run from every start | passed | signoff gatesim, r06 |
+| equivalence, crossings of the clock-tree database | proved | passed | signoff equiv, crossings on r06's clock-tree database |
 | static IR drop | 3% per rail | not run | |
-| clock nets, reserved tracks, padding reports | from the routed database | not run | |
+| clock nets, reserved tracks, padding reports | from the routed database | padding and reserved tracks pass on the placed database; the routed reports are not run | r06 |
 
 ## Status
 
 Closed: the specification, the bit-exact reference model with its accuracy
-tests, the full RTL (two lanes), the self-checking testbench with eleven runs,
-constraints for the `func` and `shift` modes, and the flow through
-synthesis, floorplan, power grid, yield rules, scan insertion and placement.
+tests, the full RTL (two lanes, 90,433 synthesized cells), the
+self-checking testbench with eleven runs, constraints for the `func` and
+`shift` modes, and the flow through synthesis, floorplan, power grid, yield
+rules, scan insertion, placement, the clock tree and global routing, with
+stage scripts for detailed routing, fill, the final views and the GDS.
+The project's own checks (scan shift simulation through all nine chains,
+the four-state check of control outputs after reset, and the three rule
+reports) run and fail on their bad inputs.
 
-Open: the synthesized size (the inverse engine alone is 76,398 cells
-against a plan of 19,000), timing at placement (the beamformer's
-pre-add and product in one cycle, and the last carry-propagate adds of the
-engine and canceller, run r04), the clock tree, routing,
-GDS, power and IR, and the rule reports. Each open sign-off item is listed
-in `signoff/pending` with its figure. A strong user whose descriptor channel
-is wrong by 5% places a null on itself, because its own signal is in the
-covariance that forms its weights; the following users are still served
-(see the specification, section Accuracy).
+Open:
+
+- Timing. After placement the lanes' operand selects in front of the
+  Gauss pre-adds miss by up to 2.7 ns, and the term, accumulator,
+  canceller and beamformer by 1.2 to 1.8 ns (run r06). The next RTL step
+  registers those selects and splits the remaining adds.
+- Routing congestion over and beside the western SRAM column (run r06,
+  22,879 overflow), which needs a floorplan change before detailed routing
+  can be judged (D8).
+- The SRAM clock pins lead their registers by 0.85 ns, short of the
+  0.90 ns that the specification derives; hold repair covers the rest.
+- Detailed routing, GDS, power and IR, DRC and LVS, and the rule reports on
+  the routed database. Each open sign-off item is listed in
+  `signoff/pending` with its figure.
+- A strong user whose descriptor channel is wrong by 5% places a null on
+  itself, because its own signal is in the covariance that forms its
+  weights; the following users are still served (specification, Accuracy).
 
 ## Layout of the repository
 
@@ -65,8 +83,8 @@ covariance that forms its weights; the following users are still served
 
 The tools are those of the installed chip-design environment: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-KLayout, Python 3 with NumPy and pytest, the IHP SG13G2 kit (`$PDK_ROOT`),
-and `signoff`, the project's sign-off command, which judges every result.
+KLayout, Icarus Verilog, Python 3 with NumPy and pytest, the IHP SG13G2
+kit (`$PDK_ROOT`), and `signoff`, the project's sign-off command, which judges every result.
 
 The test command, which CI runs:
 
@@ -79,5 +97,16 @@ mutants), takes the flow through global placement, runs
 `signoff run --early` on the placed database, and runs the floorplan and
 scan check together with its bad-input demonstration.
 
-Other targets: `make place` (flow through detailed placement),
-`make early`, `make check-floorplan`, `make engine-unit`.
+`make signoff` builds the GDS from a clean checkout (stages `place`, `cts`,
+`grt`, `route`, `final`, `gds`, each rerun only when its inputs' content
+changes), runs `signoff run signoff/imbabura_sic.toml` on every check in
+both modes at both corners, and then the project's own checks: the IR feed
+points against the final database, the three rule reports and their bad
+input (`make rule-reports`, `rule-reports-fails`), the four-state check on
+the RTL and the synthesized netlist (`make xsim`), and the scan shift
+simulation through every chain with its bad input (`make scan-sim`,
+`scan-sim-fails`, 10 to 15 minutes). A whole run takes hours.
+`DROUTE_END_ITER` bounds the detailed router's iterations.
+
+Other targets: `make early`, `make check-floorplan`, `make engine-unit`,
+`make power-sources`.

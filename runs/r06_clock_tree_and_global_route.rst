@@ -1,7 +1,7 @@
 r06: smaller engine, clock tree and global route
 ================================================
 
-``make grt NUM_CORES=8`` on commit ffa4d94. The RTL has the inverse engine
+``make grt NUM_CORES=8`` on commit 9ade7ad (RTL of commit c73b08b). The RTL has the inverse engine
 reduced by 12,310 cells (accumulator rows as a sum row with three block
 carries, Gauss's three-product complex multiply in the lanes, s summed in
 the term's tree registers, no copied weights), the canceller's element
@@ -26,7 +26,7 @@ utilization of 52.0%.
 Placement
 ---------
 
-The first placement of this RTL removed only the ``rebuffer`` cells at the
+The first placement of this RTL (commit ffa4d94) removed only the ``rebuffer`` cells at the
 top level, because the database escapes the brackets in names inside
 modules and the removal matched none of those. With every chain removed and
 timing repaired by sizing alone, slack got worse, so the chains were not
@@ -77,7 +77,9 @@ with wide rules on Metal4 and Metal5 the router had disabled them net by
 net in round after round of congestion iterations without finishing, and
 two earlier attempts on runs r04 and r05 were stopped after 35 and 60
 minutes. This time global routing finished in
-4.4 minutes, with overflow::
+4.4 minutes (by hand, ``ANTENNA_ROUNDS=0``: the incremental reroute after
+antenna repair had run single-threaded for 25 minutes and was stopped),
+with overflow::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    Metal2          281290        184014           65.42%             1 /  6 / 1789

@@ -14,5 +14,5 @@ r02  0c8b88c   detailed placement  -4.844    -2,570.9    +0.054  5.3%      --   
 r03  10fa975   detailed placement  -19.985   -5,423      +0.303  --        --     2,452,912   r03_synthesis_settings_and_fences.rst
 r04  8bf9732   detailed placement  -8.655    -1,574      +0.303  --        --     2,472,369   r04_buffer_chains.rst
 r05  e36e6fd   detailed placement  -1.189    -48.8       --      --        --     2,503,256   r05_datapath_pipelining.rst
-r06  ffa4d94   global route        -3.393    -1,153      +0.030  22,879    --     2,305,074   r06_clock_tree_and_global_route.rst
+r06  9ade7ad   global route        -3.393    -1,153      +0.030  22,879    --     2,305,074   r06_clock_tree_and_global_route.rst
 ===  ========  ==================  ========  ==========  ======  ========  =====  ==========  ===============================

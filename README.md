@@ -20,16 +20,16 @@ congestion are open (see Status).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | signoff bench, commit ffa4d94 |
-| first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | signoff bench, commit ffa4d94 |
-| last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, commit ffa4d94 |
-| synthesized size | 1.5 times the planned 62,000 cells at most | 90,433 logic cells (passes) | signoff size, r06, commit ffa4d94 |
-| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.189 ns (r05), -2.742 ns (r06, smaller engine) | r05 e36e6fd, r06 ffa4d94 |
+| update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | signoff bench, commit c73b08b |
+| first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | signoff bench, commit c73b08b |
+| last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, commit c73b08b |
+| synthesized size | 1.5 times the planned 62,000 cells at most | 90,433 logic cells (passes) | signoff size, r06, commit c73b08b |
+| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.189 ns (r05), -2.742 ns (r06, smaller engine) | r05 e36e6fd, r06 ffa4d94 and 9ade7ad |
 | main clock, slow corner, after the clock tree | no negative slack at sign-off | -3.393 ns, TNS -1,153 ns, hold +0.030 ns | r06 |
 | global route overflow | none | 22,879 (Metal4 7,209, Metal5 8,881) | r06 |
 | utilization at the outline | 52% | 52.0% at floorplan, 59.3% placed | r06 |
 | band density after placement | about 60% at most | T 56.7, M 50.5, S 17.3, spine 41.4% | r06 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, commit 849bf2c |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, commit c73b08b |
 | coverage | 90% of lines and branches | passed | signoff coverage, commit 849bf2c |
 | gate-level bench on the synthesized netlist | every run from every start | passed | signoff gatesim, r06 |
 | equivalence, crossings of the clock-tree database | proved | passed | signoff equiv, crossings on r06's clock-tree database |

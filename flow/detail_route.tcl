@@ -12,8 +12,6 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 proc route_all {end_iteration} {
   detailed_route \
-    -bottom_routing_layer Metal2 \
-    -top_routing_layer TopMetal1 \
     -output_drc build/flow/route_drc.rpt \
     -drc_report_iter_step 5 \
     -droute_end_iter $end_iteration \

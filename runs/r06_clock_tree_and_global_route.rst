@@ -77,9 +77,10 @@ with wide rules on Metal4 and Metal5 the router had disabled them net by
 net in round after round of congestion iterations without finishing, and
 two earlier attempts on runs r04 and r05 were stopped after 35 and 60
 minutes. This time global routing finished in
-4.4 minutes (by hand, ``ANTENNA_ROUNDS=0``: the incremental reroute after
-antenna repair had run single-threaded for 25 minutes and was stopped),
-with overflow::
+4.4 minutes, with the overflow below. The incremental reroute after
+antenna repair (692 violations, 569 jumpers and 584 diodes) then ran
+single-threaded for 25 minutes and was stopped; the stage was run again by
+hand with ``ANTENNA_ROUNDS=0``, which gave the same overflow::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    Metal2          281290        184014           65.42%             1 /  6 / 1789
@@ -91,6 +92,10 @@ with overflow::
 
 .. image:: r06_congestion.png
    :width: 600
+
+With global-route parasitics the worst setup slack is -8.110 ns
+(TNS -1,661 ns) against -3.393 ns with placement estimates, since the
+congested nets detour; hold at the fast corner is +0.104 ns.
 
 The congestion map (red horizontal, blue vertical overflow; generated from
 the router's congestion report) puts almost all of it over and beside the

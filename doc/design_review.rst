@@ -64,20 +64,20 @@ test or run that covers it, with its outcome on the design as it stands.
      - medium
      - Bands sized at about 45% of their synthesized area.
      - Band density after placement and the global-route overflow.
-       Passed after the bands were fenced (run r03): T 57.6, M 50.7, S 16.7, spine 41.2%. The fences take the strip of the spine west of each band's SRAM rows, a change of the plan that has not had its own review.
+       Density passed after the bands were fenced (run r06): T 56.7, M 50.5, S 17.3, spine 41.4%. The global route of run r06 overflows by 22,879, but over and beside the western SRAM column rather than in the bands (see D8). The fences take the strip of the spine west of each band's SRAM rows, a change of the plan that has not had its own review.
    * - D7
      - The cell and area estimates of the plan are low.
      - medium
      - Every unit is recounted at the first synthesis, and the outline and
        bands follow the count.
-     - Cell count by unit in the run records. Recorded in runs r01 and r03: 121,883 cells at first, 101,529 after the engine and units were reworked, over three times the plan. Open, the size is over the specification's ceiling.
+     - Cell count by unit in the run records. Recorded in runs r01, r03 and r06: 121,883 cells at first, 101,529 after the engine and units were reworked, and 90,433 after the engine was reduced (run r06), within 1.5 times the specification's ceiling of 62,000. Passed.
    * - D8
      - The 40 um gap and a 25 um band S cannot carry the slice traffic
        of the snapshot buffers.
      - medium
      - An 80 um gap, band S at least 60 um tall, and part of the
        crossings on TopMetal1 over the SRAMs.
-     - Congestion map of the first global route. Open: no global route yet.
+     - Congestion map of the first global route (run r06). Open: 22,879 overflow, concentrated over and beside the western SRAM column, where the logic of band M, the slices of rows 1 to 4 and the capture logic meet; the gap and TopMetal1 over the SRAMs carry little. The floorplan is to be reworked before detailed routing is judged.
    * - R1
      - With an inaccurate descriptor the canceller subtracts ``a h d``,
        but the downdate removes the fitted term, so the cancelled
@@ -104,7 +104,7 @@ test or run that covers it, with its outcome on the design as it stands.
      - ``rst_n`` reaches ``clk_reg`` through a two-flop synchronizer and
        acts synchronously, so ``reg_ack`` changes only on ``clk_reg``
        edges.
-     - Bench run ``reset_main`` and the crossings check. Bench passed. The crossings check needs the final netlist and is not run yet.
+     - Bench run ``reset_main`` and the crossings check. Bench passed; the crossings check passed on the clock-tree database of run r06, and the final netlist is not built yet.
    * - R4
      - A descriptor completed between a window's last snapshot and the
        next window's first had no defined owner and could be erased.

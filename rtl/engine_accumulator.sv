@@ -33,9 +33,12 @@ module engine_accumulator (
   output logic [5:0]         b,
 
   // products of s, formed and summed in the shared tree of the term, which takes the initial
-  // term while s_start is high, the cycle before the first product
+  // term while s_start is high, the cycle before the first product; the two _next outputs are
+  // what s_start and product_valid will be in the next cycle
   output logic               s_start,
   output logic               product_valid,
+  output logic               s_start_next,
+  output logic               product_valid_next,
   output logic [35:0]        product_q,
   output logic [15:0]        product_v,
 
@@ -80,6 +83,11 @@ module engine_accumulator (
 
   // both lanes may hit one row in the same cycle; lane 0 then adds both products
   logic         collide;
+  logic         collide_next;
+  logic         collide_re_sum;
+  logic         collide_re_carry;
+  logic         collide_im_sum;
+  logic         collide_im_carry;
   logic         write1;
   logic [51:0]  base0_re_sum;
   logic [2:0]   base0_re_carry;
@@ -100,17 +108,35 @@ module engine_accumulator (
   logic [54:0]  sum1_re;
   logic [54:0]  sum1_im;
 
-  // targets are one-hot, so the row reads are AND-OR trees
+  assign collide_next = lane0_issue_valid && lane1_issue_valid && (lane0_issue_target & lane1_issue_target) != 8'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collide <= 1'b0;
     end else begin
-      collide <= lane0_issue_valid && lane1_issue_valid && (lane0_issue_target & lane1_issue_target) != 8'd0;
+      collide <= collide_next;
+    end
+  end
+
+  // a copy of collide for each row of the other lane
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collide_re_sum <= 1'b0;
+      collide_re_carry <= 1'b0;
+      collide_im_sum <= 1'b0;
+      collide_im_carry <= 1'b0;
+    end else begin
+      collide_re_sum <= collide_next;
+      collide_re_carry <= collide_next;
+      collide_im_sum <= collide_next;
+      collide_im_carry <= collide_next;
     end
   end
 
   assign write1 = lane1_valid && !collide;
 
+  // targets are one-hot, so the row reads are AND-OR trees
   always_comb begin
     base0_re_sum = 52'd0;
     base0_re_carry = 3'd0;
@@ -133,10 +159,10 @@ module engine_accumulator (
   end
 
   // the rows read late, so they enter the compressors last
-  assign other_re_sum = collide ? lane1_re_sum : 52'd0;
-  assign other_re_carry = collide ? lane1_re_carry : 52'd0;
-  assign other_im_sum = collide ? lane1_im_sum : 52'd0;
-  assign other_im_carry = collide ? lane1_im_carry : 52'd0;
+  assign other_re_sum = collide_re_sum ? lane1_re_sum : 52'd0;
+  assign other_re_carry = collide_re_carry ? lane1_re_carry : 52'd0;
+  assign other_im_sum = collide_im_sum ? lane1_im_sum : 52'd0;
+  assign other_im_carry = collide_im_carry ? lane1_im_carry : 52'd0;
 
   always_comb begin
     products_re = compress3(lane0_re_sum, lane0_re_carry, other_re_sum);
@@ -176,8 +202,6 @@ module engine_accumulator (
   logic               resolve_re_carry;
   logic [24:0]        resolve_im_sum;
   logic               resolve_im_carry;
-  logic signed [37:0] rounded_re;
-  logic signed [37:0] rounded_im;
   logic signed [35:0] q_re;
   logic signed [35:0] q_im;
   logic [15:0]        v_q;
@@ -217,8 +241,8 @@ module engine_accumulator (
 
   always_ff @(posedge clk) begin
     if (resolving) begin
-      rounded_re <= {resolve_re_sum + 25'({resolve_re_carry, 12'd0}) + 25'(resolve_re_low[13]), resolve_re_low[12:0]};
-      rounded_im <= {resolve_im_sum + 25'({resolve_im_carry, 12'd0}) + 25'(resolve_im_low[13]), resolve_im_low[12:0]};
+      q_re <= saturate36({resolve_re_sum + 25'({resolve_re_carry, 12'd0}) + 25'(resolve_re_low[13]), resolve_re_low[12:0]});
+      q_im <= saturate36({resolve_im_sum + 25'({resolve_im_carry, 12'd0}) + 25'(resolve_im_low[13]), resolve_im_low[12:0]});
       fin_first <= resolve_row == 3'd0;
       fin_last <= resolve_row == 3'd7;
       fin_row <= resolve_row;
@@ -228,9 +252,6 @@ module engine_accumulator (
       product_v <= v_q;
     end
   end
-
-  assign q_re = saturate36(rounded_re);
-  assign q_im = saturate36(rounded_im);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,19 +343,33 @@ module engine_accumulator (
       s_ready <= 1'b0;
     end else begin
       resolving <= finalize && enable;
-      s_start <= finalize && enable && row == 3'd0;
+      s_start <= s_start_next;
       fin_valid <= resolving && enable;
       fin_second <= fin_valid && enable;
-      product_valid <= (resolving || fin_valid) && enable;
+      product_valid <= product_valid_next;
       part_valid <= product_valid && enable;
       s_ready <= part_valid && part_last && enable;
     end
   end
 
+  assign s_start_next = finalize && enable && row == 3'd0;
+  assign product_valid_next = (resolving || fin_valid) && enable;
   assign s_last = part_valid && part_last;
+
   // product_valid is fin_valid || fin_second, and product_v the part of v that goes with
   // product_q, each registered so that the tree's operand selection starts at a register
-  assign product_q = fin_second ? q_im : q_re;
+  logic product_second;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_second <= 1'b0;
+    end else begin
+      product_second <= fin_valid && enable;
+    end
+  end
+
+  assign product_q = product_second ? q_im : q_re;
 
   // |q| = (q ^ sign) + sign, the increment one cycle later; b is taken with the Q part, after it
   logic [35:0] inverted_re;

@@ -66,7 +66,8 @@ module engine_lane #(
   logic [1:0] ab_slot;
 
   logic       issue;
-  logic       t_left;
+  logic       t_phase;
+  logic       a_phase;
   logic       ab_diagonal;
   logic       last_element;
   logic       do_t;
@@ -77,15 +78,67 @@ module engine_lane #(
   logic [5:0] ab_next;
 
   assign issue = enable && (running || go);
-  assign t_left = t_count != 5'd18;
   assign ab_diagonal = ab_i == ab_j;
   assign last_element = ab_count == 5'd17;
-  assign do_t = issue && phase == PHASE_T && t_left;
-  assign do_a = issue && (phase == PHASE_A || (phase == PHASE_T && !t_left));
+  assign do_t = issue && t_phase;
+  assign do_a = issue && a_phase;
   assign do_b = issue && phase == PHASE_B;
   assign element_done = do_b || (do_a && ab_diagonal);
   assign t_next = next_element(t_i, t_j);
   assign ab_next = next_element(ab_i, ab_j);
+
+  logic       running_next;
+  logic [1:0] phase_next;
+  logic [4:0] t_count_next;
+  logic [2:0] t_i_next;
+  logic [2:0] t_j_next;
+  logic [1:0] t_slot_next;
+  logic [4:0] ab_count_next;
+  logic [2:0] ab_i_next;
+  logic [2:0] ab_j_next;
+  logic [1:0] ab_slot_next;
+
+  always_comb begin
+    running_next = running;
+    phase_next = phase;
+    t_count_next = t_count;
+    {t_i_next, t_j_next} = {t_i, t_j};
+    t_slot_next = t_slot;
+    ab_count_next = ab_count;
+    {ab_i_next, ab_j_next} = {ab_i, ab_j};
+    ab_slot_next = ab_slot;
+    if (!enable || (element_done && last_element)) begin
+      running_next = 1'b0;
+      phase_next = PHASE_T;
+      t_count_next = '0;
+      t_i_next = '0;
+      t_j_next = {2'b00, LANE};
+      t_slot_next = '0;
+      ab_count_next = '0;
+      ab_i_next = '0;
+      ab_j_next = {2'b00, LANE};
+      ab_slot_next = '0;
+    end else begin
+      if (go) begin
+        running_next = 1'b1;
+      end
+      if (do_t) begin
+        t_count_next = t_count + 5'd1;
+        {t_i_next, t_j_next} = t_next;
+        t_slot_next = next_slot(t_slot);
+        phase_next = (t_count < 5'd3) ? PHASE_T : PHASE_A;
+      end
+      if (do_a && !ab_diagonal) begin
+        phase_next = PHASE_B;
+      end
+      if (element_done) begin
+        ab_count_next = ab_count + 5'd1;
+        {ab_i_next, ab_j_next} = ab_next;
+        ab_slot_next = next_slot(ab_slot);
+        phase_next = PHASE_T;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,35 +152,64 @@ module engine_lane #(
       ab_i <= '0;
       ab_j <= {2'b00, LANE};
       ab_slot <= '0;
-    end else if (!enable || (element_done && last_element)) begin
-      running <= 1'b0;
-      phase <= PHASE_T;
-      t_count <= '0;
-      t_i <= '0;
-      t_j <= {2'b00, LANE};
-      t_slot <= '0;
-      ab_count <= '0;
-      ab_i <= '0;
-      ab_j <= {2'b00, LANE};
-      ab_slot <= '0;
     end else begin
-      if (go) begin
-        running <= 1'b1;
-      end
-      if (do_t) begin
-        t_count <= t_count + 5'd1;
-        {t_i, t_j} <= t_next;
-        t_slot <= next_slot(t_slot);
-        phase <= (t_count < 5'd3) ? PHASE_T : PHASE_A;
-      end
-      if (do_a && !ab_diagonal) begin
-        phase <= PHASE_B;
-      end
-      if (element_done) begin
-        ab_count <= ab_count + 5'd1;
-        {ab_i, ab_j} <= ab_next;
-        ab_slot <= next_slot(ab_slot);
-        phase <= PHASE_T;
+      running <= running_next;
+      phase <= phase_next;
+      t_count <= t_count_next;
+      t_i <= t_i_next;
+      t_j <= t_j_next;
+      t_slot <= t_slot_next;
+      ab_count <= ab_count_next;
+      ab_i <= ab_i_next;
+      ab_j <= ab_j_next;
+      ab_slot <= ab_slot_next;
+    end
+  end
+
+  // decoded phase and operand sources, loaded from the next state
+  // The operand selects have registers of their own, kept apart from the control copies,
+  // so that no select reaches the pre-adds through a buffer tree.
+  logic       t_phase_next;
+  logic       a_phase_next;
+  logic       a_from_t;
+  logic [2:0] a_row;
+  logic [1:0] a_slot;
+  logic       b_from_u;
+  logic       b_swap;
+  logic [2:0] b_index;
+
+  assign t_phase_next = phase_next == PHASE_T && t_count_next != 5'd18;
+  assign a_phase_next = phase_next == PHASE_A || (phase_next == PHASE_T && t_count_next == 5'd18);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_phase <= 1'b1;
+      a_phase <= 1'b0;
+    end else begin
+      t_phase <= t_phase_next;
+      a_phase <= a_phase_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_from_t <= 1'b1;
+      a_row <= '0;
+      a_slot <= '0;
+      b_from_u <= 1'b1;
+      b_swap <= 1'b0;
+      b_index <= {2'b00, LANE};
+    end else begin
+      a_from_t <= t_phase_next;
+      a_row <= t_i_next;
+      a_slot <= ab_slot_next;
+      b_from_u <= t_phase_next;
+      b_swap <= a_phase_next;
+      if (t_phase_next) begin
+        b_index <= t_j_next;
+      end else begin
+        b_index <= a_phase_next ? ab_j_next : ab_i_next;
       end
     end
   end
@@ -151,26 +233,15 @@ module engine_lane #(
   // the sums of the operands are formed here, so the operands are selected by the sequencer's
   // state rather than by the issue, which waits for go; without an issue the operands are unused
   logic [63:0]        pn_buffer [3];
-  logic               t_phase;
-  logic               a_phase;
   logic [63:0]        t_value;
   logic [63:0]        a_value;
   logic [31:0]        b_value;
   logic signed [16:0] b_sum;
   logic signed [16:0] b_difference;
 
-  assign t_phase = phase == PHASE_T && t_left;
-  assign a_phase = phase == PHASE_A || (phase == PHASE_T && !t_left);
-  assign t_value = apply ? t_row[t_i] : 64'd0;
-  assign a_value = t_phase ? t_value : pn_buffer[ab_slot];
-
-  always_comb begin
-    if (t_phase) begin
-      b_value = u_column[t_j];
-    end else begin
-      b_value = v[a_phase ? ab_j : ab_i];
-    end
-  end
+  assign t_value = apply ? t_row[a_row] : 64'd0;
+  assign a_value = a_from_t ? t_value : pn_buffer[a_slot];
+  assign b_value = b_from_u ? u_column[b_index] : v[b_index];
 
   // the sum of a is kept in two halves, so its carry into bit 17 is added in the product tree
   function automatic logic [33:0] split_add33(input logic [31:0] x, input logic [31:0] y);
@@ -222,6 +293,7 @@ module engine_lane #(
   logic signed [16:0] op_b_x;
   logic signed [16:0] op_b_y;
   logic               op_conjugate;
+  logic               op_negate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,9 +318,15 @@ module engine_lane #(
       {op_a_carry, op_a_sum} <= split_add33(a_value[63:32], a_value[31:0]);
     end
     op_b_re <= b_value[31:16];
-    op_b_x <= a_phase ? b_difference : b_sum;
-    op_b_y <= a_phase ? b_sum : b_difference;
+    op_b_x <= b_swap ? b_difference : b_sum;
+    op_b_y <= b_swap ? b_sum : b_difference;
     op_conjugate <= !t_phase && !a_phase;
+  end
+
+  // the inverse of op_conjugate for the product tree, kept apart from the shared rows' sign
+  (* keep *)
+  always_ff @(posedge clk) begin
+    op_negate <= t_phase || a_phase;
   end
 
   // the read is presented while the T op is fetched, so the element is in the wrapper register
@@ -272,6 +350,7 @@ module engine_lane #(
     .b_x       (op_b_x),
     .b_y       (op_b_y),
     .conjugate (op_conjugate),
+    .negate    (op_negate),
     .round     (op_t),
     .re_sum    (re_sum),
     .re_carry  (re_carry),

@@ -8,6 +8,7 @@ module engine_multiplier (
   input  logic signed [16:0] b_x,
   input  logic signed [16:0] b_y,
   input  logic               conjugate,
+  input  logic               negate,
   input  logic               round,
   output logic [51:0]        re_sum,
   output logic [51:0]        re_carry,
@@ -17,7 +18,7 @@ module engine_multiplier (
 
   // with k = (a_sum + a_carry 2^17) * b_re (+ 2^12), re = k - a_im * b_y and
   // im = k - a_re * b_x, or im = -k + a_re * b_x for a conjugated result, each as two
-  // carry-save rows modulo 2^52
+  // carry-save rows modulo 2^52; negate is !conjugate, from a register of its own
   logic [51:0]  shared_sum;
   logic [51:0]  shared_carry;
   logic [51:0]  re_product_sum;
@@ -68,9 +69,9 @@ module engine_multiplier (
   ) u_im_tree (
     .a      (a_re),
     .b      (b_x),
-    .negate (!conjugate),
+    .negate (negate),
     .addend ('0),
-    .low    (conjugate ? 16'd2 : 16'd0),
+    .low    (negate ? 16'd0 : 16'd2),
     .sum    (im_product_sum),
     .carry  (im_product_carry)
   );

@@ -17,6 +17,8 @@ module engine_term (
   // products of s, taken into the tree while no t component is in it
   input  logic               s_start,
   input  logic               s_product_valid,
+  input  logic               s_start_next,
+  input  logic               s_product_valid_next,
   input  logic [35:0]        s_product_q,
   input  logic [15:0]        s_product_v,
 
@@ -232,22 +234,32 @@ module engine_term (
   end
 
   // normalisation: c = bitlen(|den|), m = its top 17 bits
+  // The leading zeros are found in halving steps that also shift the value, because a priority
+  // loop maps to one long chain.
   logic [5:0]  length;
-  logic [55:0] normalized;
+  logic [5:0]  zeros;
+  logic [63:0] normalized;
   logic [16:0] m;
   logic [5:0]  c;
   logic [6:0]  t_amount;
 
   always_comb begin
-    length = 6'd0;
-    for (int k = 0; k < 56; k++) begin
-      if (magnitude[k]) begin
-        length = 6'(k + 1);
-      end
-    end
+    normalized = {magnitude, 8'd0};
+    zeros[5] = normalized[63:32] == '0;
+    normalized = zeros[5] ? normalized << 32 : normalized;
+    zeros[4] = normalized[63:48] == '0;
+    normalized = zeros[4] ? normalized << 16 : normalized;
+    zeros[3] = normalized[63:56] == '0;
+    normalized = zeros[3] ? normalized << 8 : normalized;
+    zeros[2] = normalized[63:60] == '0;
+    normalized = zeros[2] ? normalized << 4 : normalized;
+    zeros[1] = normalized[63:62] == '0;
+    normalized = zeros[1] ? normalized << 2 : normalized;
+    zeros[0] = !normalized[63];
+    normalized = zeros[0] ? normalized << 1 : normalized;
   end
 
-  assign normalized = magnitude << (6'd56 - length);
+  assign length = normalized[63] ? 6'd56 - zeros : 6'd0;
 
   // t uses rnd(., k) with k = c + 5 - b; below -15 every nonzero product saturates and above 56
   // it rounds to 0, so k is clamped to that range
@@ -282,7 +294,7 @@ module engine_term (
 
   always_ff @(posedge clk) begin
     if (tick == 5'd1) begin
-      m <= normalized[55:39];
+      m <= normalized[63:47];
       c <= length;
     end
     if (tick == 5'd2) begin
@@ -373,8 +385,35 @@ module engine_term (
   logic signed [35:0] t_q_re;
   logic signed [35:0] t_q_im;
 
-  assign u_phase = tick <= 5'd8;
-  assign read_index = u_phase ? u_index : t_component[3:1];
+  // the row select of the read port starts at a register, loaded from the next indices
+  logic [4:0] tick_next;
+  logic [2:0] u_index_next;
+  logic [3:0] t_component_next;
+
+  always_comb begin
+    tick_next = tick;
+    if (!enable) begin
+      tick_next = 5'd0;
+    end else if (s_ready) begin
+      tick_next = 5'd1;
+    end else if (running) begin
+      tick_next = tick + 5'd1;
+    end
+  end
+
+  assign u_index_next = s_ready ? 3'd0 : u_index + 3'(u_step);
+  assign t_component_next = s_ready ? 4'd0 : t_component + 4'(t_step);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_phase <= 1'b1;
+      read_index <= '0;
+    end else begin
+      u_phase <= tick_next <= 5'd8;
+      read_index <= (tick_next <= 5'd8) ? u_index_next : t_component_next[3:1];
+    end
+  end
+
   assign early_row = t_component[1];
   assign t_q_re = u_phase ? early_q_re : read_q_re;
   assign t_q_im = u_phase ? early_q_im : read_q_im;
@@ -410,32 +449,63 @@ module engine_term (
   logic [57:0] held_sum;
   logic [57:0] held_carry;
 
+  logic accumulating_next;
+
+  always_comb begin
+    accumulating_next = accumulating;
+    if (s_start) begin
+      accumulating_next = 1'b1;
+    end else if (s_last || !enable) begin
+      accumulating_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulating <= 1'b0;
-    end else if (s_start) begin
-      accumulating <= 1'b1;
-    end else if (s_last || !enable) begin
-      accumulating <= 1'b0;
-    end
-  end
-
-  always_comb begin
-    if (s_start) begin
-      held_sum = 58'(den_initial);
-      held_carry = 58'(den_carry);
-    end else if (accumulating) begin
-      held_sum = t1_sum;
-      held_carry = t1_carry;
     end else begin
-      held_sum = round_constant;
-      held_carry = 58'd0;
+      accumulating <= accumulating_next;
     end
   end
 
-  assign tree_a = s_product_valid ? s_product_q : (accumulating || s_start ? 36'd0 : t0_operand);
-  assign tree_b = s_product_valid ? 20'(signed'(s_product_v)) : {1'b0, r};
-  assign tree_negate = !s_product_valid && !accumulating && !s_start && negative;
+  // operand and addend selects of the tree, one-hot, decoded a cycle ahead
+  // Each group of the tree's inputs has its own registers, which are kept, so that no decode
+  // and no buffer tree sits in front of the partial products.
+  logic a_from_product;
+  logic a_from_operand;
+  logic b_from_product;
+  logic negate_operand;
+  logic held_initial;
+  logic held_accumulated;
+  logic held_round;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_from_product <= 1'b0;
+      a_from_operand <= 1'b1;
+      b_from_product <= 1'b0;
+      negate_operand <= 1'b1;
+      held_initial <= 1'b0;
+      held_accumulated <= 1'b0;
+      held_round <= 1'b1;
+    end else begin
+      a_from_product <= s_product_valid_next;
+      a_from_operand <= !s_product_valid_next && !accumulating_next && !s_start_next;
+      b_from_product <= s_product_valid_next;
+      negate_operand <= !s_product_valid_next && !accumulating_next && !s_start_next;
+      held_initial <= s_start_next;
+      held_accumulated <= !s_start_next && accumulating_next;
+      held_round <= !s_start_next && !accumulating_next;
+    end
+  end
+
+  assign held_sum = ({58{held_initial}} & 58'(den_initial)) | ({58{held_accumulated}} & t1_sum)
+                  | ({58{held_round}} & round_constant);
+  assign held_carry = ({58{held_initial}} & 58'(den_carry)) | ({58{held_accumulated}} & t1_carry);
+  assign tree_a = ({36{a_from_product}} & s_product_q) | ({36{a_from_operand}} & t0_operand);
+  assign tree_b = b_from_product ? 20'(signed'(s_product_v)) : {1'b0, r};
+  assign tree_negate = negate_operand && negative;
   assign tree_addend = {held_carry, held_sum};
 
   engine_product_tree #(

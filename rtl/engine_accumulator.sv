@@ -33,10 +33,9 @@ module engine_accumulator (
   output logic [5:0]         b,
 
   // products of s, formed and summed in the shared tree of the term, which takes the initial
-  // term while s_start is high, the cycle before the first product; the two _next outputs are
-  // what s_start and product_valid will be in the next cycle
+  // term while s_start is high, the cycle before the first product; the _next outputs give
+  // s_start and the product's valid flag a cycle ahead
   output logic               s_start,
-  output logic               product_valid,
   output logic               s_start_next,
   output logic               product_valid_next,
   output logic [35:0]        product_q,
@@ -136,7 +135,42 @@ module engine_accumulator (
 
   assign write1 = lane1_valid && !collide;
 
-  // targets are one-hot, so the row reads are AND-OR trees
+  // row reads
+  // Targets are one-hot, so the row reads are AND-OR trees. Their selects are registered from
+  // the targets of the issue stage and the next fresh flags, a set for each lane and component,
+  // and kept so that no decode and buffer tree sits in front of the compressors.
+  logic [7:0] fresh_next;
+  logic [7:0] select0_re;
+  logic [7:0] select0_im;
+  logic [7:0] select1_re;
+  logic [7:0] select1_im;
+
+  always_comb begin
+    fresh_next = fresh;
+    if (!enable || go) begin
+      fresh_next = '1;
+    end else if (lane0_valid) begin
+      fresh_next = fresh & ~lane0_target & ~(write1 ? lane1_target : 8'd0);
+    end else if (write1) begin
+      fresh_next = fresh & ~lane1_target;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select0_re <= '0;
+      select0_im <= '0;
+      select1_re <= '0;
+      select1_im <= '0;
+    end else begin
+      select0_re <= lane0_issue_target & ~fresh_next;
+      select0_im <= lane0_issue_target & ~fresh_next;
+      select1_re <= lane1_issue_target & ~fresh_next;
+      select1_im <= lane1_issue_target & ~fresh_next;
+    end
+  end
+
   always_comb begin
     base0_re_sum = 52'd0;
     base0_re_carry = 3'd0;
@@ -147,14 +181,14 @@ module engine_accumulator (
     base1_im_sum = 52'd0;
     base1_im_carry = 3'd0;
     for (int k = 0; k < 8; k++) begin
-      base0_re_sum = base0_re_sum | ({52{lane0_target[k] && !fresh[k]}} & qs_re[k]);
-      base0_re_carry = base0_re_carry | ({3{lane0_target[k] && !fresh[k]}} & qc_re[k]);
-      base0_im_sum = base0_im_sum | ({52{lane0_target[k] && !fresh[k]}} & qs_im[k]);
-      base0_im_carry = base0_im_carry | ({3{lane0_target[k] && !fresh[k]}} & qc_im[k]);
-      base1_re_sum = base1_re_sum | ({52{lane1_target[k] && !fresh[k]}} & qs_re[k]);
-      base1_re_carry = base1_re_carry | ({3{lane1_target[k] && !fresh[k]}} & qc_re[k]);
-      base1_im_sum = base1_im_sum | ({52{lane1_target[k] && !fresh[k]}} & qs_im[k]);
-      base1_im_carry = base1_im_carry | ({3{lane1_target[k] && !fresh[k]}} & qc_im[k]);
+      base0_re_sum = base0_re_sum | ({52{select0_re[k]}} & qs_re[k]);
+      base0_re_carry = base0_re_carry | ({3{select0_re[k]}} & qc_re[k]);
+      base0_im_sum = base0_im_sum | ({52{select0_im[k]}} & qs_im[k]);
+      base0_im_carry = base0_im_carry | ({3{select0_im[k]}} & qc_im[k]);
+      base1_re_sum = base1_re_sum | ({52{select1_re[k]}} & qs_re[k]);
+      base1_re_carry = base1_re_carry | ({3{select1_re[k]}} & qc_re[k]);
+      base1_im_sum = base1_im_sum | ({52{select1_im[k]}} & qs_im[k]);
+      base1_im_carry = base1_im_carry | ({3{select1_im[k]}} & qc_im[k]);
     end
   end
 
@@ -241,8 +275,10 @@ module engine_accumulator (
 
   always_ff @(posedge clk) begin
     if (resolving) begin
-      q_re <= saturate36({resolve_re_sum + 25'({resolve_re_carry, 12'd0}) + 25'(resolve_re_low[13]), resolve_re_low[12:0]});
-      q_im <= saturate36({resolve_im_sum + 25'({resolve_im_carry, 12'd0}) + 25'(resolve_im_low[13]), resolve_im_low[12:0]});
+      q_re <= saturate36({resolve_re_sum + 25'({resolve_re_carry, 12'd0}) + 25'(resolve_re_low[13]),
+                             resolve_re_low[12:0]});
+      q_im <= saturate36({resolve_im_sum + 25'({resolve_im_carry, 12'd0}) + 25'(resolve_im_low[13]),
+                             resolve_im_low[12:0]});
       fin_first <= resolve_row == 3'd0;
       fin_last <= resolve_row == 3'd7;
       fin_row <= resolve_row;
@@ -273,11 +309,7 @@ module engine_accumulator (
           finalizing <= 1'b0;
         end
       end
-      if (lane0_valid) begin
-        fresh <= fresh & ~lane0_target & ~(write1 ? lane1_target : 8'd0);
-      end else if (write1) begin
-        fresh <= fresh & ~lane1_target;
-      end
+      fresh <= fresh_next;
     end
   end
 
@@ -328,6 +360,7 @@ module engine_accumulator (
   assign early_q_im = early_row ? qs_im[1][35:0] : qs_im[0][35:0];
 
   // s = sum of v(i).I q(i).I + v(i).Q q(i).Q
+  logic        product_valid;
   logic        part_valid;
   logic        part_last;
   logic [35:0] magnitude;
@@ -357,21 +390,43 @@ module engine_accumulator (
   assign s_last = part_valid && part_last;
 
   // product_valid is fin_valid || fin_second, and product_v the part of v that goes with
-  // product_q, each registered so that the tree's operand selection starts at a register
-  logic product_second;
+  // product_q, each registered so that the tree's operand selection starts at a register; the
+  // select has a copy for each nine bits
+  logic [3:0] product_second;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_second <= 1'b0;
+      product_second <= '0;
     end else begin
-      product_second <= fin_valid && enable;
+      product_second <= {4{fin_valid && enable}};
     end
   end
 
-  assign product_q = product_second ? q_im : q_re;
+  for (genvar k = 0; k < 4; k++) begin : g_product
+    assign product_q[9 * k +: 9] = product_second[k] ? q_im[9 * k +: 9] : q_re[9 * k +: 9];
+  end
 
   // |q| = (q ^ sign) + sign, the increment one cycle later; b is taken with the Q part, after it
+  // The increment carries between blocks of nine bits by their all-ones flags, because abc
+  // otherwise maps it to one chain of 36 bits.
+  function automatic logic [35:0] increment36(input logic [35:0] value, input logic carry);
+    logic [2:0] ones;
+    logic [3:0] block_carry;
+    logic [35:0] result;
+    for (int k = 0; k < 3; k++) begin
+      ones[k] = &value[9 * k +: 9];
+    end
+    block_carry[0] = carry;
+    block_carry[1] = carry && ones[0];
+    block_carry[2] = carry && ones[0] && ones[1];
+    block_carry[3] = carry && ones[0] && ones[1] && ones[2];
+    for (int k = 0; k < 4; k++) begin
+      result[9 * k +: 9] = value[9 * k +: 9] + 9'(block_carry[k]);
+    end
+    return result;
+  endfunction
+
   logic [35:0] inverted_re;
   logic [35:0] inverted_im;
   logic        sign_re;
@@ -386,7 +441,8 @@ module engine_accumulator (
       sign_im <= q_im[35];
     end
     if (fin_second) begin
-      magnitude <= (fin_first ? 36'd0 : magnitude) | (inverted_re + 36'(sign_re)) | (inverted_im + 36'(sign_im));
+      magnitude <= (fin_first ? 36'd0 : magnitude) | increment36(inverted_re, sign_re)
+                 | increment36(inverted_im, sign_im);
     end
   end
 

@@ -243,36 +243,68 @@ module engine_lane #(
   assign a_value = a_from_t ? t_value : pn_buffer[a_slot];
   assign b_value = b_from_u ? u_column[b_index] : v[b_index];
 
-  // the sum of a is kept in two halves, so its carry into bit 17 is added in the product tree
-  function automatic logic [33:0] split_add33(input logic [31:0] x, input logic [31:0] y);
-    logic [17:0] low;
-    logic [15:0] high;
-    low = {1'b0, x[16:0]} + {1'b0, y[16:0]};
-    high = {x[31], x[31:17]} + {y[31], y[31:17]};
-    return {low[17], high, low[16:0]};
-  endfunction
+  // the sum of a is kept in two halves, so its carry into bit 17 is added in the product tree.
+  // Each half is summed in blocks of nine and eight bits, the upper block for both carries in
+  // and kept, as for the b sums below.
+  logic [31:0]           a_re;
+  logic [31:0]           a_im;
+  logic [9:0]            a_low;
+  logic [8:0]            a_high;
+  logic [33:0]           a_sum;
+  (* keep *) logic [8:0] a_low_upper0;
+  (* keep *) logic [8:0] a_low_upper1;
+  (* keep *) logic [7:0] a_high_upper0;
+  (* keep *) logic [7:0] a_high_upper1;
 
-  // b sums, the upper half for both carries in. The candidates are kept apart from the
-  // selection; otherwise abc folds the selection into one ripple chain of 17 bits.
+  assign a_re = a_value[63:32];
+  assign a_im = a_value[31:0];
+  assign a_low = {1'b0, a_re[8:0]} + {1'b0, a_im[8:0]};
+  assign a_low_upper0 = {1'b0, a_re[16:9]} + {1'b0, a_im[16:9]};
+  assign a_low_upper1 = {1'b0, a_re[16:9]} + {1'b0, a_im[16:9]} + 9'd1;
+  assign a_high = {1'b0, a_re[24:17]} + {1'b0, a_im[24:17]};
+  assign a_high_upper0 = {a_re[31], a_re[31:25]} + {a_im[31], a_im[31:25]};
+  assign a_high_upper1 = {a_re[31], a_re[31:25]} + {a_im[31], a_im[31:25]} + 8'd1;
+  assign a_sum[33] = a_low[9] ? a_low_upper1[8] : a_low_upper0[8];
+  assign a_sum[32:25] = a_high[8] ? a_high_upper1 : a_high_upper0;
+  assign a_sum[24:17] = a_high[7:0];
+  assign a_sum[16:9] = a_low[9] ? a_low_upper1[7:0] : a_low_upper0[7:0];
+  assign a_sum[8:0] = a_low[8:0];
+
+  // b sums in blocks of six, six and five bits, the upper two for both carries in. The
+  // candidates are kept apart from the selection; otherwise abc folds the selection into one
+  // ripple chain of 17 bits.
   logic [15:0]            b_re;
   logic [15:0]            b_im;
-  logic [9:0]             sum_low;
-  logic [9:0]             difference_low;
-  (* keep *) logic [7:0] sum_high0;
-  (* keep *) logic [7:0] sum_high1;
-  (* keep *) logic [7:0] difference_high0;
-  (* keep *) logic [7:0] difference_high1;
+  logic [6:0]             sum_low;
+  logic [6:0]             sum_middle;
+  logic [6:0]             difference_low;
+  logic [6:0]             difference_middle;
+  (* keep *) logic [6:0] sum_middle0;
+  (* keep *) logic [6:0] sum_middle1;
+  (* keep *) logic [4:0] sum_high0;
+  (* keep *) logic [4:0] sum_high1;
+  (* keep *) logic [6:0] difference_middle0;
+  (* keep *) logic [6:0] difference_middle1;
+  (* keep *) logic [4:0] difference_high0;
+  (* keep *) logic [4:0] difference_high1;
 
   assign b_re = b_value[31:16];
   assign b_im = b_value[15:0];
-  assign sum_low = {1'b0, b_re[8:0]} + {1'b0, b_im[8:0]};
-  assign sum_high0 = {b_re[15], b_re[15:9]} + {b_im[15], b_im[15:9]};
-  assign sum_high1 = {b_re[15], b_re[15:9]} + {b_im[15], b_im[15:9]} + 8'd1;
-  assign difference_low = {1'b0, b_re[8:0]} + {1'b0, ~b_im[8:0]} + 10'd1;
-  assign difference_high0 = {b_re[15], b_re[15:9]} + {~b_im[15], ~b_im[15:9]};
-  assign difference_high1 = {b_re[15], b_re[15:9]} + {~b_im[15], ~b_im[15:9]} + 8'd1;
-  assign b_sum = {sum_low[9] ? sum_high1 : sum_high0, sum_low[8:0]};
-  assign b_difference = {difference_low[9] ? difference_high1 : difference_high0, difference_low[8:0]};
+  assign sum_low = {1'b0, b_re[5:0]} + {1'b0, b_im[5:0]};
+  assign sum_middle0 = {1'b0, b_re[11:6]} + {1'b0, b_im[11:6]};
+  assign sum_middle1 = {1'b0, b_re[11:6]} + {1'b0, b_im[11:6]} + 7'd1;
+  assign sum_high0 = {b_re[15], b_re[15:12]} + {b_im[15], b_im[15:12]};
+  assign sum_high1 = {b_re[15], b_re[15:12]} + {b_im[15], b_im[15:12]} + 5'd1;
+  assign difference_low = {1'b0, b_re[5:0]} + {1'b0, ~b_im[5:0]} + 7'd1;
+  assign difference_middle0 = {1'b0, b_re[11:6]} + {1'b0, ~b_im[11:6]};
+  assign difference_middle1 = {1'b0, b_re[11:6]} + {1'b0, ~b_im[11:6]} + 7'd1;
+  assign difference_high0 = {b_re[15], b_re[15:12]} + {~b_im[15], ~b_im[15:12]};
+  assign difference_high1 = {b_re[15], b_re[15:12]} + {~b_im[15], ~b_im[15:12]} + 5'd1;
+  assign sum_middle = sum_low[6] ? sum_middle1 : sum_middle0;
+  assign difference_middle = difference_low[6] ? difference_middle1 : difference_middle0;
+  assign b_sum = {sum_middle[6] ? sum_high1 : sum_high0, sum_middle[5:0], sum_low[5:0]};
+  assign b_difference = {difference_middle[6] ? difference_high1 : difference_high0, difference_middle[5:0],
+                         difference_low[5:0]};
 
   // issue stage
   // the product is formed in three real products (Gauss) from the sums registered here; a T op
@@ -315,7 +347,7 @@ module engine_lane #(
     if (do_t || do_a) begin
       op_a_re <= a_value[63:32];
       op_a_im <= a_value[31:0];
-      {op_a_carry, op_a_sum} <= split_add33(a_value[63:32], a_value[31:0]);
+      {op_a_carry, op_a_sum} <= a_sum;
     end
     op_b_re <= b_value[31:16];
     op_b_x <= b_swap ? b_difference : b_sum;

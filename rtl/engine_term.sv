@@ -16,7 +16,6 @@ module engine_term (
 
   // products of s, taken into the tree while no t component is in it
   input  logic               s_start,
-  input  logic               s_product_valid,
   input  logic               s_start_next,
   input  logic               s_product_valid_next,
   input  logic [35:0]        s_product_q,
@@ -265,8 +264,7 @@ module engine_term (
   // it rounds to 0, so k is clamped to that range
   logic signed [7:0] t_shift;
   logic signed [7:0] t_clamped;
-  logic              t_round;
-  logic [5:0]        t_round_bit;
+  logic [57:0]       round_constant;
 
   assign t_shift = signed'({2'b00, c}) + 8'sd5 - signed'({2'b00, b_term});
 
@@ -299,8 +297,7 @@ module engine_term (
     end
     if (tick == 5'd2) begin
       t_amount <= 7'(t_clamped + 8'sd15);
-      t_round <= t_clamped > 8'sd0;
-      t_round_bit <= 6'(t_clamped - 8'sd1);
+      round_constant <= (t_clamped > 8'sd0) ? 58'd1 << 6'(t_clamped - 8'sd1) : 58'd0;
     end
   end
 
@@ -426,7 +423,6 @@ module engine_term (
 
   // z = t q r + 2^(k-1), the rounding constant joining the product tree
   logic signed [35:0] t0_operand;
-  logic signed [57:0] round_constant;
   logic [35:0]        tree_a;
   logic [19:0]        tree_b;
   logic               tree_negate;
@@ -438,8 +434,6 @@ module engine_term (
   logic [105:0]       z_parts;
   logic               t2_valid;
   logic [3:0]         t2_component;
-
-  assign round_constant = t_round ? (58'sd1 <<< t_round_bit) : 58'sd0;
 
   // the tree also forms the products of s and keeps their sum in its output registers, loaded
   // with den_initial the cycle before the first product; between products it adds nothing. Those

@@ -12,7 +12,7 @@ module engine_term_store (
   input  logic [63:0]      t_data,
 
   // terms of one context for the lanes and the weights
-  input  logic             read_ctx,
+  input  logic [9:0]       read_ctx,
   output logic [7:0][63:0] t_row,
   output logic [7:0][31:0] u_column
 );
@@ -55,7 +55,10 @@ module engine_term_store (
     end
   end
 
-  assign t_row = t_file[read_ctx];
-  assign u_column = u_file[read_ctx];
+  // a copy of the read context for each t entry and each half of u
+  for (genvar e = 0; e < 8; e++) begin : g_read
+    assign t_row[e] = t_file[read_ctx[e]][e];
+    assign u_column[e] = u_file[read_ctx[8 + e / 4]][e];
+  end
 
 endmodule

@@ -150,7 +150,8 @@ module inverse_engine #(
   logic [1:0] pending_valid;
   logic [1:0] guarded;
   logic [7:0] cycles;
-  logic       apply;
+  logic [1:0] apply;
+  logic [1:0] pending_valid_next;
   logic       decided;
   logic [1:0] term_kind;
   logic       term_ctx;
@@ -158,7 +159,28 @@ module inverse_engine #(
   logic       guard_hit;
   logic       s_ready;
 
-  assign apply = pending_valid[ctx] && !first;
+  // The pending term is applied when the context has one and the pass is not a first one. Each
+  // lane has its own kept register of that, loaded from the next command fields and flags, so
+  // that the flag reaches its operand gates without a decode in front.
+  always_comb begin
+    pending_valid_next = pending_valid;
+    if (!enable) begin
+      pending_valid_next = '0;
+    end else if (decided) begin
+      pending_valid_next[term_ctx] = forms;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply <= '0;
+    end else if (take) begin
+      apply <= {2{pending_valid_next[cmd_ctx] && !cmd_first}};
+    end else begin
+      apply <= {2{pending_valid_next[ctx] && !first}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,19 +258,21 @@ module inverse_engine #(
   logic [6:0]       shy;
 
   // the weights are read through the lanes' port in the cycle of term_done, so a pass on the
-  // other context starts a cycle later; the port's context is registered for its fanout
-  logic term_finishing;
-  logic read_ctx;
+  // other context starts a cycle later. The port's context is registered in ten kept copies,
+  // one for each t entry and one for each half of u, so that none drives a buffer tree.
+  logic       term_finishing;
+  logic [9:0] read_ctx;
 
   assign weights_hold = term_weights && term_ctx != ctx;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ctx <= 1'b0;
+      read_ctx <= '0;
     end else if (term_finishing && term_weights) begin
-      read_ctx <= term_ctx;
+      read_ctx <= {10{term_ctx}};
     end else begin
-      read_ctx <= take ? cmd_ctx : ctx;
+      read_ctx <= {10{take ? cmd_ctx : ctx}};
     end
   end
 
@@ -311,7 +335,7 @@ module inverse_engine #(
       .enable       (enable),
       .go           (go),
       .first        (first),
-      .apply        (apply),
+      .apply        (apply[l]),
       .t_row        (t_row),
       .u_column     (u_column),
       .v            (v),
@@ -386,7 +410,6 @@ module inverse_engine #(
   logic signed [35:0] read_q_im;
   logic signed [35:0] early_q_re;
   logic signed [35:0] early_q_im;
-  logic               product_valid;
   logic               s_start;
   logic               product_valid_next;
   logic               s_start_next;
@@ -421,7 +444,6 @@ module inverse_engine #(
     .s_last             (s_last),
     .s_ready            (s_ready),
     .b                  (b),
-    .product_valid      (product_valid),
     .s_start            (s_start),
     .product_valid_next (product_valid_next),
     .s_start_next       (s_start_next),
@@ -448,7 +470,6 @@ module inverse_engine #(
     .ctx                  (ctx),
     .k_value              (k_value),
     .guarded              (guarded[ctx]),
-    .s_product_valid      (product_valid),
     .s_start              (s_start),
     .s_start_next         (s_start_next),
     .s_product_valid_next (product_valid_next),

@@ -161,6 +161,14 @@ module canceller (
   logic signed [22:0]  zd_source_q;
   logic signed [28:0]  numerator_i;
   logic signed [28:0]  numerator_q;
+  logic [8:0]          numerator_low_i;
+  logic [8:0]          numerator_low_q;
+  logic [14:0]         dividend_low_i;
+  logic [14:0]         dividend_low_q;
+  (* keep *) logic [15:0] numerator_high_i;
+  (* keep *) logic [15:0] numerator_high_q;
+  (* keep *) logic [13:0] dividend_high_i;
+  (* keep *) logic [13:0] dividend_high_q;
   logic                negative_i;
   logic                negative_q;
   logic                dividend_negative_i;
@@ -600,11 +608,33 @@ module canceller (
   assign zd_source_q = divide_wait ? zd[2*ZD_WIDTH +: ZD_WIDTH] : zd_q;
   assign divisor = {energy, 1'b0};
 
+  // Both sums are split where the narrower operand ends, the upper part an increment whose
+  // result is kept apart from the carry that selects it, because abc otherwise ripples the carry
+  // through the sign bits.
+  assign numerator_low_i = {1'b0, zd_source_i[7:0]} + {1'b0, energy[12:5]};
+  assign numerator_low_q = {1'b0, zd_source_q[7:0]} + {1'b0, energy[12:5]};
+  assign numerator_high_i = {zd_source_i[22], zd_source_i[22:8]} + 16'd1;
+  assign numerator_high_q = {zd_source_q[22], zd_source_q[22:8]} + 16'd1;
+  assign dividend_low_i = {1'b0, ~numerator_i[13:0]} + {1'b0, divisor};
+  assign dividend_low_q = {1'b0, ~numerator_q[13:0]} + {1'b0, divisor};
+  assign dividend_high_i = ~numerator_i[27:14] + 14'd1;
+  assign dividend_high_q = ~numerator_q[27:14] + 14'd1;
+
   always_ff @(posedge clk) begin
-    numerator_i <= (29'(zd_source_i) <<< 5) + 29'(energy);
-    numerator_q <= (29'(zd_source_q) <<< 5) + 29'(energy);
-    dividend_i <= numerator_i[28] ? 28'(~numerator_i + 29'(divisor)) : numerator_i[27:0];
-    dividend_q <= numerator_q[28] ? 28'(~numerator_q + 29'(divisor)) : numerator_q[27:0];
+    numerator_i <= {numerator_low_i[8] ? numerator_high_i : {zd_source_i[22], zd_source_i[22:8]},
+                    numerator_low_i[7:0], energy[4:0]};
+    numerator_q <= {numerator_low_q[8] ? numerator_high_q : {zd_source_q[22], zd_source_q[22:8]},
+                    numerator_low_q[7:0], energy[4:0]};
+    if (numerator_i[28]) begin
+      dividend_i <= {dividend_low_i[14] ? dividend_high_i : ~numerator_i[27:14], dividend_low_i[13:0]};
+    end else begin
+      dividend_i <= numerator_i[27:0];
+    end
+    if (numerator_q[28]) begin
+      dividend_q <= {dividend_low_q[14] ? dividend_high_q : ~numerator_q[27:14], dividend_low_q[13:0]};
+    end else begin
+      dividend_q <= numerator_q[27:0];
+    end
     dividend_negative_i <= numerator_i[28];
     dividend_negative_q <= numerator_q[28];
     if (divide_start) begin

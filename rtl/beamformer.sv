@@ -45,7 +45,8 @@ module beamformer (
   logic signed [6:0]  shy;
 
   logic [STAGES-1:0]  stage;
-  logic [2:0]         element;
+  logic [2:0]         element_x;
+  logic [2:0]         element_weight;
   logic [191:0]       x;
   logic [23:0]        x_element;
   logic [9:0]         mac_tag;
@@ -153,16 +154,25 @@ module beamformer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
-      element <= '0;
       chunk <= '0;
     end else begin
       stage <= enable ? {stage[STAGES-2:0], snapshot_valid} : '0;
-      if (snapshot_valid) begin
-        element <= '0;
-      end else begin
-        element <= element + 3'd1;
-      end
       chunk <= chunk_next;
+    end
+  end
+
+  // element index, one copy for the word select and one for the weights
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element_x <= '0;
+      element_weight <= '0;
+    end else if (snapshot_valid) begin
+      element_x <= '0;
+      element_weight <= '0;
+    end else begin
+      element_x <= element_x + 3'd1;
+      element_weight <= element_weight + 3'd1;
     end
   end
 
@@ -179,9 +189,9 @@ module beamformer (
   end
 
   // operands, one element per cycle from the registered word
-  assign x_element = x[24*element +: 24];
-  assign weight_i = weight[32*element+16 +: 16];
-  assign weight_q = weight[32*element +: 16];
+  assign x_element = x[24*element_x +: 24];
+  assign weight_i = weight[32*element_weight+16 +: 16];
+  assign weight_q = weight[32*element_weight +: 16];
   assign x_i = x_element[23:12];
   assign x_q = x_element[11:0];
 

@@ -348,10 +348,15 @@ module canceller (
     decision_q = modulation == BPSK ? 2'd0 : 2'((4'(value_q) + 4'sd3) >>> 1);
   end
 
+  // the decisions are decoded as they are registered, so g d starts at registers
   always_ff @(posedge clk) begin
     if (pipe[DECIDE]) begin
       d_i <= value_i;
       d_q <= value_q;
+      single_i <= value_i != 3'sd0;
+      single_q <= value_q != 3'sd0;
+      triple_i <= value_i == 3'sd3 || value_i == -3'sd3;
+      triple_q <= value_q == 3'sd3 || value_q == -3'sd3;
       energy_step <= 5'(square(value_i)) + 5'(square(value_q));
     end
   end
@@ -437,11 +442,6 @@ module canceller (
     g3_i <= 18'(g_next_i) + (18'(g_next_i) <<< 1);
     g3_q <= 18'(g_next_q) + (18'(g_next_q) <<< 1);
   end
-
-  assign single_i = d_i != 3'sd0;
-  assign single_q = d_q != 3'sd0;
-  assign triple_i = d_i == 3'sd3 || d_i == -3'sd3;
-  assign triple_q = d_q == 3'sd3 || d_q == -3'sd3;
 
   // rnd(g d, 4); the rounding 8 shares the constant operand
   always_comb begin

@@ -244,6 +244,14 @@ weight vector is read from the pending-term store in the cycle in which
 a weights pass is done, so a pass on the other context starts one cycle
 later. This does not lengthen the update loop.
 
+The engine's wide selects start at registers. The lanes' phase and
+operand indices, the read context of the pending-term store, the
+accumulator's row selects and the selects of the term's tree are loaded
+from the next state, in copies that each serve one group of consumers.
+The lanes' operand sums are formed in blocks whose upper parts are summed
+for both carries in, and the leading zeros of ``|den|`` are found in
+halving steps. None of this adds a cycle to a pass.
+
 Beamformer, canceller and sequencer
 -----------------------------------
 

@@ -163,10 +163,16 @@ module canceller (
   logic signed [28:0]  numerator_q;
   logic [8:0]          numerator_low_i;
   logic [8:0]          numerator_low_q;
-  logic [14:0]         dividend_low_i;
-  logic [14:0]         dividend_low_q;
+  logic [7:0]          dividend_low_i;
+  logic [7:0]          dividend_low_q;
+  logic [7:0]          dividend_middle_i;
+  logic [7:0]          dividend_middle_q;
   (* keep *) logic [15:0] numerator_high_i;
   (* keep *) logic [15:0] numerator_high_q;
+  (* keep *) logic [7:0]  dividend_middle0_i;
+  (* keep *) logic [7:0]  dividend_middle0_q;
+  (* keep *) logic [7:0]  dividend_middle1_i;
+  (* keep *) logic [7:0]  dividend_middle1_q;
   (* keep *) logic [13:0] dividend_high_i;
   (* keep *) logic [13:0] dividend_high_q;
   logic                negative_i;
@@ -608,15 +614,22 @@ module canceller (
   assign zd_source_q = divide_wait ? zd[2*ZD_WIDTH +: ZD_WIDTH] : zd_q;
   assign divisor = {energy, 1'b0};
 
-  // Both sums are split where the narrower operand ends, the upper part an increment whose
-  // result is kept apart from the carry that selects it, because abc otherwise ripples the carry
-  // through the sign bits.
+  // The numerator is split where the narrower operand ends, and the dividend of a negative
+  // numerator into blocks of seven bits and an increment. Each upper part is formed for both
+  // carries in and kept apart from the carry that selects it, because abc otherwise ripples the
+  // carry through the sign bits.
   assign numerator_low_i = {1'b0, zd_source_i[7:0]} + {1'b0, energy[12:5]};
   assign numerator_low_q = {1'b0, zd_source_q[7:0]} + {1'b0, energy[12:5]};
   assign numerator_high_i = {zd_source_i[22], zd_source_i[22:8]} + 16'd1;
   assign numerator_high_q = {zd_source_q[22], zd_source_q[22:8]} + 16'd1;
-  assign dividend_low_i = {1'b0, ~numerator_i[13:0]} + {1'b0, divisor};
-  assign dividend_low_q = {1'b0, ~numerator_q[13:0]} + {1'b0, divisor};
+  assign dividend_low_i = {1'b0, ~numerator_i[6:0]} + {1'b0, divisor[6:0]};
+  assign dividend_low_q = {1'b0, ~numerator_q[6:0]} + {1'b0, divisor[6:0]};
+  assign dividend_middle1_i = {1'b0, ~numerator_i[13:7]} + {1'b0, divisor[13:7]} + 8'd1;
+  assign dividend_middle1_q = {1'b0, ~numerator_q[13:7]} + {1'b0, divisor[13:7]} + 8'd1;
+  assign dividend_middle0_i = {1'b0, ~numerator_i[13:7]} + {1'b0, divisor[13:7]};
+  assign dividend_middle0_q = {1'b0, ~numerator_q[13:7]} + {1'b0, divisor[13:7]};
+  assign dividend_middle_i = dividend_low_i[7] ? dividend_middle1_i : dividend_middle0_i;
+  assign dividend_middle_q = dividend_low_q[7] ? dividend_middle1_q : dividend_middle0_q;
   assign dividend_high_i = ~numerator_i[27:14] + 14'd1;
   assign dividend_high_q = ~numerator_q[27:14] + 14'd1;
 
@@ -626,12 +639,14 @@ module canceller (
     numerator_q <= {numerator_low_q[8] ? numerator_high_q : {zd_source_q[22], zd_source_q[22:8]},
                     numerator_low_q[7:0], energy[4:0]};
     if (numerator_i[28]) begin
-      dividend_i <= {dividend_low_i[14] ? dividend_high_i : ~numerator_i[27:14], dividend_low_i[13:0]};
+      dividend_i <= {dividend_middle_i[7] ? dividend_high_i : ~numerator_i[27:14], dividend_middle_i[6:0],
+                     dividend_low_i[6:0]};
     end else begin
       dividend_i <= numerator_i[27:0];
     end
     if (numerator_q[28]) begin
-      dividend_q <= {dividend_low_q[14] ? dividend_high_q : ~numerator_q[27:14], dividend_low_q[13:0]};
+      dividend_q <= {dividend_middle_q[7] ? dividend_high_q : ~numerator_q[27:14], dividend_middle_q[6:0],
+                     dividend_low_q[6:0]};
     end else begin
       dividend_q <= numerator_q[27:0];
     end

@@ -326,6 +326,18 @@ module inverse_engine #(
   // the first read comes with go, before pass_copy is loaded
   assign read_copy = go ? copy[ctx] : pass_copy;
 
+  // copies of pass_copy for the read data, one for each half word of each lane
+  logic [1:0][1:0] data_copy;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_copy <= '0;
+    end else if (go) begin
+      data_copy <= {4{copy[ctx]}};
+    end
+  end
+
   for (genvar l = 0; l < 2; l++) begin : g_lane
     engine_lane #(
       .LANE (1'(l))
@@ -362,7 +374,8 @@ module inverse_engine #(
     assign y_enable[l] = y_write[l] || (lane_rd_en[l] && read_copy);
     assign x_addr[l] = {ctx, x_write[l] ? lane_wr_word[l] : lane_rd_word[l]};
     assign y_addr[l] = {ctx, y_write[l] ? lane_wr_word[l] : lane_rd_word[l]};
-    assign lane_rd_data[l] = pass_copy ? y_rdata[l] : x_rdata[l];
+    assign lane_rd_data[l][63:32] = data_copy[l][1] ? y_rdata[l][63:32] : x_rdata[l][63:32];
+    assign lane_rd_data[l][31:0] = data_copy[l][0] ? y_rdata[l][31:0] : x_rdata[l][31:0];
   end
 
   sram_64x64 u_inv_x0 (

@@ -80,6 +80,25 @@ module engine_accumulator (
     return {block2[13], block1[13], block0[13], block3, block2[12:0], block1[12:0], block0[12:0]};
   endfunction
 
+  // an increment that carries between blocks of nine bits by their all-ones flags, because abc
+  // otherwise maps it to one chain
+  function automatic logic [35:0] increment36(input logic [35:0] value, input logic carry);
+    logic [2:0] ones;
+    logic [3:0] block_carry;
+    logic [35:0] result;
+    for (int k = 0; k < 3; k++) begin
+      ones[k] = &value[9 * k +: 9];
+    end
+    block_carry[0] = carry;
+    block_carry[1] = carry && ones[0];
+    block_carry[2] = carry && ones[0] && ones[1];
+    block_carry[3] = carry && ones[0] && ones[1] && ones[2];
+    for (int k = 0; k < 4; k++) begin
+      result[9 * k +: 9] = value[9 * k +: 9] + 9'(block_carry[k]);
+    end
+    return result;
+  endfunction
+
   // both lanes may hit one row in the same cycle; lane 0 then adds both products
   logic         collide;
   logic         collide_next;
@@ -233,9 +252,7 @@ module engine_accumulator (
   logic [13:0]        resolve_re_low;
   logic [13:0]        resolve_im_low;
   logic [24:0]        resolve_re_sum;
-  logic               resolve_re_carry;
   logic [24:0]        resolve_im_sum;
-  logic               resolve_im_carry;
   logic signed [35:0] q_re;
   logic signed [35:0] q_im;
   logic [15:0]        v_q;
@@ -251,7 +268,8 @@ module engine_accumulator (
     return value[37] ? 36'sh8_0000_0000 : 36'sh7_ffff_ffff;
   endfunction
 
-  // rounded = (sum + carries + 2^13) >> 14, the low 27 bits in the first cycle
+  // rounded = (sum + carries + 2^13) >> 14, the low 27 bits and the upper block's carry in the
+  // first cycle
   assign finalize_re_sum = qs_re[row];
   assign finalize_re_carry = qc_re[row];
   assign finalize_im_sum = qs_im[row];
@@ -263,10 +281,8 @@ module engine_accumulator (
     if (!resolving) begin
       resolve_re_low <= low_re[27:14];
       resolve_im_low <= low_im[27:14];
-      resolve_re_sum <= finalize_re_sum[51:27];
-      resolve_re_carry <= finalize_re_carry[2];
-      resolve_im_sum <= finalize_im_sum[51:27];
-      resolve_im_carry <= finalize_im_carry[2];
+      resolve_re_sum <= finalize_re_sum[51:27] + 25'({finalize_re_carry[2], 12'd0});
+      resolve_im_sum <= finalize_im_sum[51:27] + 25'({finalize_im_carry[2], 12'd0});
       resolve_row <= row;
     end
   end
@@ -275,10 +291,8 @@ module engine_accumulator (
 
   always_ff @(posedge clk) begin
     if (resolving) begin
-      q_re <= saturate36({resolve_re_sum + 25'({resolve_re_carry, 12'd0}) + 25'(resolve_re_low[13]),
-                             resolve_re_low[12:0]});
-      q_im <= saturate36({resolve_im_sum + 25'({resolve_im_carry, 12'd0}) + 25'(resolve_im_low[13]),
-                             resolve_im_low[12:0]});
+      q_re <= saturate36({25'(increment36(36'(resolve_re_sum), resolve_re_low[13])), resolve_re_low[12:0]});
+      q_im <= saturate36({25'(increment36(36'(resolve_im_sum), resolve_im_low[13])), resolve_im_low[12:0]});
       fin_first <= resolve_row == 3'd0;
       fin_last <= resolve_row == 3'd7;
       fin_row <= resolve_row;
@@ -408,25 +422,6 @@ module engine_accumulator (
   end
 
   // |q| = (q ^ sign) + sign, the increment one cycle later; b is taken with the Q part, after it
-  // The increment carries between blocks of nine bits by their all-ones flags, because abc
-  // otherwise maps it to one chain of 36 bits.
-  function automatic logic [35:0] increment36(input logic [35:0] value, input logic carry);
-    logic [2:0] ones;
-    logic [3:0] block_carry;
-    logic [35:0] result;
-    for (int k = 0; k < 3; k++) begin
-      ones[k] = &value[9 * k +: 9];
-    end
-    block_carry[0] = carry;
-    block_carry[1] = carry && ones[0];
-    block_carry[2] = carry && ones[0] && ones[1];
-    block_carry[3] = carry && ones[0] && ones[1] && ones[2];
-    for (int k = 0; k < 4; k++) begin
-      result[9 * k +: 9] = value[9 * k +: 9] + 9'(block_carry[k]);
-    end
-    return result;
-  endfunction
-
   logic [35:0] inverted_re;
   logic [35:0] inverted_im;
   logic        sign_re;

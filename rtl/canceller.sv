@@ -161,6 +161,20 @@ module canceller (
   logic signed [22:0]  zd_source_q;
   logic signed [28:0]  numerator_i;
   logic signed [28:0]  numerator_q;
+  logic [8:0]          numerator_low_i;
+  logic [8:0]          numerator_low_q;
+  logic [7:0]          dividend_low_i;
+  logic [7:0]          dividend_low_q;
+  logic [7:0]          dividend_middle_i;
+  logic [7:0]          dividend_middle_q;
+  (* keep *) logic [15:0] numerator_high_i;
+  (* keep *) logic [15:0] numerator_high_q;
+  (* keep *) logic [7:0]  dividend_middle0_i;
+  (* keep *) logic [7:0]  dividend_middle0_q;
+  (* keep *) logic [7:0]  dividend_middle1_i;
+  (* keep *) logic [7:0]  dividend_middle1_q;
+  (* keep *) logic [13:0] dividend_high_i;
+  (* keep *) logic [13:0] dividend_high_q;
   logic                negative_i;
   logic                negative_q;
   logic                dividend_negative_i;
@@ -340,10 +354,15 @@ module canceller (
     decision_q = modulation == BPSK ? 2'd0 : 2'((4'(value_q) + 4'sd3) >>> 1);
   end
 
+  // the decisions are decoded as they are registered, so g d starts at registers
   always_ff @(posedge clk) begin
     if (pipe[DECIDE]) begin
       d_i <= value_i;
       d_q <= value_q;
+      single_i <= value_i != 3'sd0;
+      single_q <= value_q != 3'sd0;
+      triple_i <= value_i == 3'sd3 || value_i == -3'sd3;
+      triple_q <= value_q == 3'sd3 || value_q == -3'sd3;
       energy_step <= 5'(square(value_i)) + 5'(square(value_q));
     end
   end
@@ -429,11 +448,6 @@ module canceller (
     g3_i <= 18'(g_next_i) + (18'(g_next_i) <<< 1);
     g3_q <= 18'(g_next_q) + (18'(g_next_q) <<< 1);
   end
-
-  assign single_i = d_i != 3'sd0;
-  assign single_q = d_q != 3'sd0;
-  assign triple_i = d_i == 3'sd3 || d_i == -3'sd3;
-  assign triple_q = d_q == 3'sd3 || d_q == -3'sd3;
 
   // rnd(g d, 4); the rounding 8 shares the constant operand
   always_comb begin
@@ -600,11 +614,42 @@ module canceller (
   assign zd_source_q = divide_wait ? zd[2*ZD_WIDTH +: ZD_WIDTH] : zd_q;
   assign divisor = {energy, 1'b0};
 
+  // The numerator is split where the narrower operand ends, and the dividend of a negative
+  // numerator into blocks of seven bits and an increment. Each upper part is formed for both
+  // carries in and kept apart from the carry that selects it, because abc otherwise ripples the
+  // carry through the sign bits.
+  assign numerator_low_i = {1'b0, zd_source_i[7:0]} + {1'b0, energy[12:5]};
+  assign numerator_low_q = {1'b0, zd_source_q[7:0]} + {1'b0, energy[12:5]};
+  assign numerator_high_i = {zd_source_i[22], zd_source_i[22:8]} + 16'd1;
+  assign numerator_high_q = {zd_source_q[22], zd_source_q[22:8]} + 16'd1;
+  assign dividend_low_i = {1'b0, ~numerator_i[6:0]} + {1'b0, divisor[6:0]};
+  assign dividend_low_q = {1'b0, ~numerator_q[6:0]} + {1'b0, divisor[6:0]};
+  assign dividend_middle1_i = {1'b0, ~numerator_i[13:7]} + {1'b0, divisor[13:7]} + 8'd1;
+  assign dividend_middle1_q = {1'b0, ~numerator_q[13:7]} + {1'b0, divisor[13:7]} + 8'd1;
+  assign dividend_middle0_i = {1'b0, ~numerator_i[13:7]} + {1'b0, divisor[13:7]};
+  assign dividend_middle0_q = {1'b0, ~numerator_q[13:7]} + {1'b0, divisor[13:7]};
+  assign dividend_middle_i = dividend_low_i[7] ? dividend_middle1_i : dividend_middle0_i;
+  assign dividend_middle_q = dividend_low_q[7] ? dividend_middle1_q : dividend_middle0_q;
+  assign dividend_high_i = ~numerator_i[27:14] + 14'd1;
+  assign dividend_high_q = ~numerator_q[27:14] + 14'd1;
+
   always_ff @(posedge clk) begin
-    numerator_i <= (29'(zd_source_i) <<< 5) + 29'(energy);
-    numerator_q <= (29'(zd_source_q) <<< 5) + 29'(energy);
-    dividend_i <= numerator_i[28] ? 28'(~numerator_i + 29'(divisor)) : numerator_i[27:0];
-    dividend_q <= numerator_q[28] ? 28'(~numerator_q + 29'(divisor)) : numerator_q[27:0];
+    numerator_i <= {numerator_low_i[8] ? numerator_high_i : {zd_source_i[22], zd_source_i[22:8]},
+                    numerator_low_i[7:0], energy[4:0]};
+    numerator_q <= {numerator_low_q[8] ? numerator_high_q : {zd_source_q[22], zd_source_q[22:8]},
+                    numerator_low_q[7:0], energy[4:0]};
+    if (numerator_i[28]) begin
+      dividend_i <= {dividend_middle_i[7] ? dividend_high_i : ~numerator_i[27:14], dividend_middle_i[6:0],
+                     dividend_low_i[6:0]};
+    end else begin
+      dividend_i <= numerator_i[27:0];
+    end
+    if (numerator_q[28]) begin
+      dividend_q <= {dividend_middle_q[7] ? dividend_high_q : ~numerator_q[27:14], dividend_middle_q[6:0],
+                     dividend_low_q[6:0]};
+    end else begin
+      dividend_q <= numerator_q[27:0];
+    end
     dividend_negative_i <= numerator_i[28];
     dividend_negative_q <= numerator_q[28];
     if (divide_start) begin

@@ -33,9 +33,11 @@ module engine_accumulator (
   output logic [5:0]         b,
 
   // products of s, formed and summed in the shared tree of the term, which takes the initial
-  // term while s_start is high, the cycle before the first product
+  // term while s_start is high, the cycle before the first product; the _next outputs give
+  // s_start and the product's valid flag a cycle ahead
   output logic               s_start,
-  output logic               product_valid,
+  output logic               s_start_next,
+  output logic               product_valid_next,
   output logic [35:0]        product_q,
   output logic [15:0]        product_v,
 
@@ -78,8 +80,32 @@ module engine_accumulator (
     return {block2[13], block1[13], block0[13], block3, block2[12:0], block1[12:0], block0[12:0]};
   endfunction
 
+  // an increment that carries between blocks of nine bits by their all-ones flags, because abc
+  // otherwise maps it to one chain
+  function automatic logic [35:0] increment36(input logic [35:0] value, input logic carry);
+    logic [2:0] ones;
+    logic [3:0] block_carry;
+    logic [35:0] result;
+    for (int k = 0; k < 3; k++) begin
+      ones[k] = &value[9 * k +: 9];
+    end
+    block_carry[0] = carry;
+    block_carry[1] = carry && ones[0];
+    block_carry[2] = carry && ones[0] && ones[1];
+    block_carry[3] = carry && ones[0] && ones[1] && ones[2];
+    for (int k = 0; k < 4; k++) begin
+      result[9 * k +: 9] = value[9 * k +: 9] + 9'(block_carry[k]);
+    end
+    return result;
+  endfunction
+
   // both lanes may hit one row in the same cycle; lane 0 then adds both products
   logic         collide;
+  logic         collide_next;
+  logic         collide_re_sum;
+  logic         collide_re_carry;
+  logic         collide_im_sum;
+  logic         collide_im_carry;
   logic         write1;
   logic [51:0]  base0_re_sum;
   logic [2:0]   base0_re_carry;
@@ -100,16 +126,69 @@ module engine_accumulator (
   logic [54:0]  sum1_re;
   logic [54:0]  sum1_im;
 
-  // targets are one-hot, so the row reads are AND-OR trees
+  assign collide_next = lane0_issue_valid && lane1_issue_valid && (lane0_issue_target & lane1_issue_target) != 8'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collide <= 1'b0;
     end else begin
-      collide <= lane0_issue_valid && lane1_issue_valid && (lane0_issue_target & lane1_issue_target) != 8'd0;
+      collide <= collide_next;
+    end
+  end
+
+  // a copy of collide for each row of the other lane
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collide_re_sum <= 1'b0;
+      collide_re_carry <= 1'b0;
+      collide_im_sum <= 1'b0;
+      collide_im_carry <= 1'b0;
+    end else begin
+      collide_re_sum <= collide_next;
+      collide_re_carry <= collide_next;
+      collide_im_sum <= collide_next;
+      collide_im_carry <= collide_next;
     end
   end
 
   assign write1 = lane1_valid && !collide;
+
+  // row reads
+  // Targets are one-hot, so the row reads are AND-OR trees. Their selects are registered from
+  // the targets of the issue stage and the next fresh flags, a set for each lane and component,
+  // and kept so that no decode and buffer tree sits in front of the compressors.
+  logic [7:0] fresh_next;
+  logic [7:0] select0_re;
+  logic [7:0] select0_im;
+  logic [7:0] select1_re;
+  logic [7:0] select1_im;
+
+  always_comb begin
+    fresh_next = fresh;
+    if (!enable || go) begin
+      fresh_next = '1;
+    end else if (lane0_valid) begin
+      fresh_next = fresh & ~lane0_target & ~(write1 ? lane1_target : 8'd0);
+    end else if (write1) begin
+      fresh_next = fresh & ~lane1_target;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select0_re <= '0;
+      select0_im <= '0;
+      select1_re <= '0;
+      select1_im <= '0;
+    end else begin
+      select0_re <= lane0_issue_target & ~fresh_next;
+      select0_im <= lane0_issue_target & ~fresh_next;
+      select1_re <= lane1_issue_target & ~fresh_next;
+      select1_im <= lane1_issue_target & ~fresh_next;
+    end
+  end
 
   always_comb begin
     base0_re_sum = 52'd0;
@@ -121,22 +200,22 @@ module engine_accumulator (
     base1_im_sum = 52'd0;
     base1_im_carry = 3'd0;
     for (int k = 0; k < 8; k++) begin
-      base0_re_sum = base0_re_sum | ({52{lane0_target[k] && !fresh[k]}} & qs_re[k]);
-      base0_re_carry = base0_re_carry | ({3{lane0_target[k] && !fresh[k]}} & qc_re[k]);
-      base0_im_sum = base0_im_sum | ({52{lane0_target[k] && !fresh[k]}} & qs_im[k]);
-      base0_im_carry = base0_im_carry | ({3{lane0_target[k] && !fresh[k]}} & qc_im[k]);
-      base1_re_sum = base1_re_sum | ({52{lane1_target[k] && !fresh[k]}} & qs_re[k]);
-      base1_re_carry = base1_re_carry | ({3{lane1_target[k] && !fresh[k]}} & qc_re[k]);
-      base1_im_sum = base1_im_sum | ({52{lane1_target[k] && !fresh[k]}} & qs_im[k]);
-      base1_im_carry = base1_im_carry | ({3{lane1_target[k] && !fresh[k]}} & qc_im[k]);
+      base0_re_sum = base0_re_sum | ({52{select0_re[k]}} & qs_re[k]);
+      base0_re_carry = base0_re_carry | ({3{select0_re[k]}} & qc_re[k]);
+      base0_im_sum = base0_im_sum | ({52{select0_im[k]}} & qs_im[k]);
+      base0_im_carry = base0_im_carry | ({3{select0_im[k]}} & qc_im[k]);
+      base1_re_sum = base1_re_sum | ({52{select1_re[k]}} & qs_re[k]);
+      base1_re_carry = base1_re_carry | ({3{select1_re[k]}} & qc_re[k]);
+      base1_im_sum = base1_im_sum | ({52{select1_im[k]}} & qs_im[k]);
+      base1_im_carry = base1_im_carry | ({3{select1_im[k]}} & qc_im[k]);
     end
   end
 
   // the rows read late, so they enter the compressors last
-  assign other_re_sum = collide ? lane1_re_sum : 52'd0;
-  assign other_re_carry = collide ? lane1_re_carry : 52'd0;
-  assign other_im_sum = collide ? lane1_im_sum : 52'd0;
-  assign other_im_carry = collide ? lane1_im_carry : 52'd0;
+  assign other_re_sum = collide_re_sum ? lane1_re_sum : 52'd0;
+  assign other_re_carry = collide_re_carry ? lane1_re_carry : 52'd0;
+  assign other_im_sum = collide_im_sum ? lane1_im_sum : 52'd0;
+  assign other_im_carry = collide_im_carry ? lane1_im_carry : 52'd0;
 
   always_comb begin
     products_re = compress3(lane0_re_sum, lane0_re_carry, other_re_sum);
@@ -173,11 +252,7 @@ module engine_accumulator (
   logic [13:0]        resolve_re_low;
   logic [13:0]        resolve_im_low;
   logic [24:0]        resolve_re_sum;
-  logic               resolve_re_carry;
   logic [24:0]        resolve_im_sum;
-  logic               resolve_im_carry;
-  logic signed [37:0] rounded_re;
-  logic signed [37:0] rounded_im;
   logic signed [35:0] q_re;
   logic signed [35:0] q_im;
   logic [15:0]        v_q;
@@ -193,7 +268,8 @@ module engine_accumulator (
     return value[37] ? 36'sh8_0000_0000 : 36'sh7_ffff_ffff;
   endfunction
 
-  // rounded = (sum + carries + 2^13) >> 14, the low 27 bits in the first cycle
+  // rounded = (sum + carries + 2^13) >> 14, the low 27 bits and the upper block's carry in the
+  // first cycle
   assign finalize_re_sum = qs_re[row];
   assign finalize_re_carry = qc_re[row];
   assign finalize_im_sum = qs_im[row];
@@ -205,10 +281,8 @@ module engine_accumulator (
     if (!resolving) begin
       resolve_re_low <= low_re[27:14];
       resolve_im_low <= low_im[27:14];
-      resolve_re_sum <= finalize_re_sum[51:27];
-      resolve_re_carry <= finalize_re_carry[2];
-      resolve_im_sum <= finalize_im_sum[51:27];
-      resolve_im_carry <= finalize_im_carry[2];
+      resolve_re_sum <= finalize_re_sum[51:27] + 25'({finalize_re_carry[2], 12'd0});
+      resolve_im_sum <= finalize_im_sum[51:27] + 25'({finalize_im_carry[2], 12'd0});
       resolve_row <= row;
     end
   end
@@ -217,8 +291,8 @@ module engine_accumulator (
 
   always_ff @(posedge clk) begin
     if (resolving) begin
-      rounded_re <= {resolve_re_sum + 25'({resolve_re_carry, 12'd0}) + 25'(resolve_re_low[13]), resolve_re_low[12:0]};
-      rounded_im <= {resolve_im_sum + 25'({resolve_im_carry, 12'd0}) + 25'(resolve_im_low[13]), resolve_im_low[12:0]};
+      q_re <= saturate36({25'(increment36(36'(resolve_re_sum), resolve_re_low[13])), resolve_re_low[12:0]});
+      q_im <= saturate36({25'(increment36(36'(resolve_im_sum), resolve_im_low[13])), resolve_im_low[12:0]});
       fin_first <= resolve_row == 3'd0;
       fin_last <= resolve_row == 3'd7;
       fin_row <= resolve_row;
@@ -228,9 +302,6 @@ module engine_accumulator (
       product_v <= v_q;
     end
   end
-
-  assign q_re = saturate36(rounded_re);
-  assign q_im = saturate36(rounded_im);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -252,11 +323,7 @@ module engine_accumulator (
           finalizing <= 1'b0;
         end
       end
-      if (lane0_valid) begin
-        fresh <= fresh & ~lane0_target & ~(write1 ? lane1_target : 8'd0);
-      end else if (write1) begin
-        fresh <= fresh & ~lane1_target;
-      end
+      fresh <= fresh_next;
     end
   end
 
@@ -307,6 +374,7 @@ module engine_accumulator (
   assign early_q_im = early_row ? qs_im[1][35:0] : qs_im[0][35:0];
 
   // s = sum of v(i).I q(i).I + v(i).Q q(i).Q
+  logic        product_valid;
   logic        part_valid;
   logic        part_last;
   logic [35:0] magnitude;
@@ -322,19 +390,36 @@ module engine_accumulator (
       s_ready <= 1'b0;
     end else begin
       resolving <= finalize && enable;
-      s_start <= finalize && enable && row == 3'd0;
+      s_start <= s_start_next;
       fin_valid <= resolving && enable;
       fin_second <= fin_valid && enable;
-      product_valid <= (resolving || fin_valid) && enable;
+      product_valid <= product_valid_next;
       part_valid <= product_valid && enable;
       s_ready <= part_valid && part_last && enable;
     end
   end
 
+  assign s_start_next = finalize && enable && row == 3'd0;
+  assign product_valid_next = (resolving || fin_valid) && enable;
   assign s_last = part_valid && part_last;
+
   // product_valid is fin_valid || fin_second, and product_v the part of v that goes with
-  // product_q, each registered so that the tree's operand selection starts at a register
-  assign product_q = fin_second ? q_im : q_re;
+  // product_q, each registered so that the tree's operand selection starts at a register; the
+  // select has a copy for each nine bits
+  logic [3:0] product_second;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_second <= '0;
+    end else begin
+      product_second <= {4{fin_valid && enable}};
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_product
+    assign product_q[9 * k +: 9] = product_second[k] ? q_im[9 * k +: 9] : q_re[9 * k +: 9];
+  end
 
   // |q| = (q ^ sign) + sign, the increment one cycle later; b is taken with the Q part, after it
   logic [35:0] inverted_re;
@@ -351,7 +436,8 @@ module engine_accumulator (
       sign_im <= q_im[35];
     end
     if (fin_second) begin
-      magnitude <= (fin_first ? 36'd0 : magnitude) | (inverted_re + 36'(sign_re)) | (inverted_im + 36'(sign_im));
+      magnitude <= (fin_first ? 36'd0 : magnitude) | increment36(inverted_re, sign_re)
+                 | increment36(inverted_im, sign_im);
     end
   end
 

@@ -66,7 +66,8 @@ module engine_lane #(
   logic [1:0] ab_slot;
 
   logic       issue;
-  logic       t_left;
+  logic       t_phase;
+  logic       a_phase;
   logic       ab_diagonal;
   logic       last_element;
   logic       do_t;
@@ -77,15 +78,67 @@ module engine_lane #(
   logic [5:0] ab_next;
 
   assign issue = enable && (running || go);
-  assign t_left = t_count != 5'd18;
   assign ab_diagonal = ab_i == ab_j;
   assign last_element = ab_count == 5'd17;
-  assign do_t = issue && phase == PHASE_T && t_left;
-  assign do_a = issue && (phase == PHASE_A || (phase == PHASE_T && !t_left));
+  assign do_t = issue && t_phase;
+  assign do_a = issue && a_phase;
   assign do_b = issue && phase == PHASE_B;
   assign element_done = do_b || (do_a && ab_diagonal);
   assign t_next = next_element(t_i, t_j);
   assign ab_next = next_element(ab_i, ab_j);
+
+  logic       running_next;
+  logic [1:0] phase_next;
+  logic [4:0] t_count_next;
+  logic [2:0] t_i_next;
+  logic [2:0] t_j_next;
+  logic [1:0] t_slot_next;
+  logic [4:0] ab_count_next;
+  logic [2:0] ab_i_next;
+  logic [2:0] ab_j_next;
+  logic [1:0] ab_slot_next;
+
+  always_comb begin
+    running_next = running;
+    phase_next = phase;
+    t_count_next = t_count;
+    {t_i_next, t_j_next} = {t_i, t_j};
+    t_slot_next = t_slot;
+    ab_count_next = ab_count;
+    {ab_i_next, ab_j_next} = {ab_i, ab_j};
+    ab_slot_next = ab_slot;
+    if (!enable || (element_done && last_element)) begin
+      running_next = 1'b0;
+      phase_next = PHASE_T;
+      t_count_next = '0;
+      t_i_next = '0;
+      t_j_next = {2'b00, LANE};
+      t_slot_next = '0;
+      ab_count_next = '0;
+      ab_i_next = '0;
+      ab_j_next = {2'b00, LANE};
+      ab_slot_next = '0;
+    end else begin
+      if (go) begin
+        running_next = 1'b1;
+      end
+      if (do_t) begin
+        t_count_next = t_count + 5'd1;
+        {t_i_next, t_j_next} = t_next;
+        t_slot_next = next_slot(t_slot);
+        phase_next = (t_count < 5'd3) ? PHASE_T : PHASE_A;
+      end
+      if (do_a && !ab_diagonal) begin
+        phase_next = PHASE_B;
+      end
+      if (element_done) begin
+        ab_count_next = ab_count + 5'd1;
+        {ab_i_next, ab_j_next} = ab_next;
+        ab_slot_next = next_slot(ab_slot);
+        phase_next = PHASE_T;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,35 +152,64 @@ module engine_lane #(
       ab_i <= '0;
       ab_j <= {2'b00, LANE};
       ab_slot <= '0;
-    end else if (!enable || (element_done && last_element)) begin
-      running <= 1'b0;
-      phase <= PHASE_T;
-      t_count <= '0;
-      t_i <= '0;
-      t_j <= {2'b00, LANE};
-      t_slot <= '0;
-      ab_count <= '0;
-      ab_i <= '0;
-      ab_j <= {2'b00, LANE};
-      ab_slot <= '0;
     end else begin
-      if (go) begin
-        running <= 1'b1;
-      end
-      if (do_t) begin
-        t_count <= t_count + 5'd1;
-        {t_i, t_j} <= t_next;
-        t_slot <= next_slot(t_slot);
-        phase <= (t_count < 5'd3) ? PHASE_T : PHASE_A;
-      end
-      if (do_a && !ab_diagonal) begin
-        phase <= PHASE_B;
-      end
-      if (element_done) begin
-        ab_count <= ab_count + 5'd1;
-        {ab_i, ab_j} <= ab_next;
-        ab_slot <= next_slot(ab_slot);
-        phase <= PHASE_T;
+      running <= running_next;
+      phase <= phase_next;
+      t_count <= t_count_next;
+      t_i <= t_i_next;
+      t_j <= t_j_next;
+      t_slot <= t_slot_next;
+      ab_count <= ab_count_next;
+      ab_i <= ab_i_next;
+      ab_j <= ab_j_next;
+      ab_slot <= ab_slot_next;
+    end
+  end
+
+  // decoded phase and operand sources, loaded from the next state
+  // The operand selects have registers of their own, kept apart from the control copies,
+  // so that no select reaches the pre-adds through a buffer tree.
+  logic       t_phase_next;
+  logic       a_phase_next;
+  logic       a_from_t;
+  logic [2:0] a_row;
+  logic [1:0] a_slot;
+  logic       b_from_u;
+  logic       b_swap;
+  logic [2:0] b_index;
+
+  assign t_phase_next = phase_next == PHASE_T && t_count_next != 5'd18;
+  assign a_phase_next = phase_next == PHASE_A || (phase_next == PHASE_T && t_count_next == 5'd18);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_phase <= 1'b1;
+      a_phase <= 1'b0;
+    end else begin
+      t_phase <= t_phase_next;
+      a_phase <= a_phase_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_from_t <= 1'b1;
+      a_row <= '0;
+      a_slot <= '0;
+      b_from_u <= 1'b1;
+      b_swap <= 1'b0;
+      b_index <= {2'b00, LANE};
+    end else begin
+      a_from_t <= t_phase_next;
+      a_row <= t_i_next;
+      a_slot <= ab_slot_next;
+      b_from_u <= t_phase_next;
+      b_swap <= a_phase_next;
+      if (t_phase_next) begin
+        b_index <= t_j_next;
+      end else begin
+        b_index <= a_phase_next ? ab_j_next : ab_i_next;
       end
     end
   end
@@ -151,57 +233,78 @@ module engine_lane #(
   // the sums of the operands are formed here, so the operands are selected by the sequencer's
   // state rather than by the issue, which waits for go; without an issue the operands are unused
   logic [63:0]        pn_buffer [3];
-  logic               t_phase;
-  logic               a_phase;
   logic [63:0]        t_value;
   logic [63:0]        a_value;
   logic [31:0]        b_value;
   logic signed [16:0] b_sum;
   logic signed [16:0] b_difference;
 
-  assign t_phase = phase == PHASE_T && t_left;
-  assign a_phase = phase == PHASE_A || (phase == PHASE_T && !t_left);
-  assign t_value = apply ? t_row[t_i] : 64'd0;
-  assign a_value = t_phase ? t_value : pn_buffer[ab_slot];
+  assign t_value = apply ? t_row[a_row] : 64'd0;
+  assign a_value = a_from_t ? t_value : pn_buffer[a_slot];
+  assign b_value = b_from_u ? u_column[b_index] : v[b_index];
 
-  always_comb begin
-    if (t_phase) begin
-      b_value = u_column[t_j];
-    end else begin
-      b_value = v[a_phase ? ab_j : ab_i];
-    end
-  end
+  // the sum of a is kept in two halves, so its carry into bit 17 is added in the product tree.
+  // Each half is summed in blocks of nine and eight bits, the upper block for both carries in
+  // and kept, as for the b sums below.
+  logic [31:0]           a_re;
+  logic [31:0]           a_im;
+  logic [9:0]            a_low;
+  logic [8:0]            a_high;
+  logic [33:0]           a_sum;
+  (* keep *) logic [8:0] a_low_upper0;
+  (* keep *) logic [8:0] a_low_upper1;
+  (* keep *) logic [7:0] a_high_upper0;
+  (* keep *) logic [7:0] a_high_upper1;
 
-  // the sum of a is kept in two halves, so its carry into bit 17 is added in the product tree
-  function automatic logic [33:0] split_add33(input logic [31:0] x, input logic [31:0] y);
-    logic [17:0] low;
-    logic [15:0] high;
-    low = {1'b0, x[16:0]} + {1'b0, y[16:0]};
-    high = {x[31], x[31:17]} + {y[31], y[31:17]};
-    return {low[17], high, low[16:0]};
-  endfunction
+  assign a_re = a_value[63:32];
+  assign a_im = a_value[31:0];
+  assign a_low = {1'b0, a_re[8:0]} + {1'b0, a_im[8:0]};
+  assign a_low_upper0 = {1'b0, a_re[16:9]} + {1'b0, a_im[16:9]};
+  assign a_low_upper1 = {1'b0, a_re[16:9]} + {1'b0, a_im[16:9]} + 9'd1;
+  assign a_high = {1'b0, a_re[24:17]} + {1'b0, a_im[24:17]};
+  assign a_high_upper0 = {a_re[31], a_re[31:25]} + {a_im[31], a_im[31:25]};
+  assign a_high_upper1 = {a_re[31], a_re[31:25]} + {a_im[31], a_im[31:25]} + 8'd1;
+  assign a_sum[33] = a_low[9] ? a_low_upper1[8] : a_low_upper0[8];
+  assign a_sum[32:25] = a_high[8] ? a_high_upper1 : a_high_upper0;
+  assign a_sum[24:17] = a_high[7:0];
+  assign a_sum[16:9] = a_low[9] ? a_low_upper1[7:0] : a_low_upper0[7:0];
+  assign a_sum[8:0] = a_low[8:0];
 
-  // b sums, the upper half for both carries in. The candidates are kept apart from the
-  // selection; otherwise abc folds the selection into one ripple chain of 17 bits.
+  // b sums in blocks of six, six and five bits, the upper two for both carries in. The
+  // candidates are kept apart from the selection; otherwise abc folds the selection into one
+  // ripple chain of 17 bits.
   logic [15:0]            b_re;
   logic [15:0]            b_im;
-  logic [9:0]             sum_low;
-  logic [9:0]             difference_low;
-  (* keep *) logic [7:0] sum_high0;
-  (* keep *) logic [7:0] sum_high1;
-  (* keep *) logic [7:0] difference_high0;
-  (* keep *) logic [7:0] difference_high1;
+  logic [6:0]             sum_low;
+  logic [6:0]             sum_middle;
+  logic [6:0]             difference_low;
+  logic [6:0]             difference_middle;
+  (* keep *) logic [6:0] sum_middle0;
+  (* keep *) logic [6:0] sum_middle1;
+  (* keep *) logic [4:0] sum_high0;
+  (* keep *) logic [4:0] sum_high1;
+  (* keep *) logic [6:0] difference_middle0;
+  (* keep *) logic [6:0] difference_middle1;
+  (* keep *) logic [4:0] difference_high0;
+  (* keep *) logic [4:0] difference_high1;
 
   assign b_re = b_value[31:16];
   assign b_im = b_value[15:0];
-  assign sum_low = {1'b0, b_re[8:0]} + {1'b0, b_im[8:0]};
-  assign sum_high0 = {b_re[15], b_re[15:9]} + {b_im[15], b_im[15:9]};
-  assign sum_high1 = {b_re[15], b_re[15:9]} + {b_im[15], b_im[15:9]} + 8'd1;
-  assign difference_low = {1'b0, b_re[8:0]} + {1'b0, ~b_im[8:0]} + 10'd1;
-  assign difference_high0 = {b_re[15], b_re[15:9]} + {~b_im[15], ~b_im[15:9]};
-  assign difference_high1 = {b_re[15], b_re[15:9]} + {~b_im[15], ~b_im[15:9]} + 8'd1;
-  assign b_sum = {sum_low[9] ? sum_high1 : sum_high0, sum_low[8:0]};
-  assign b_difference = {difference_low[9] ? difference_high1 : difference_high0, difference_low[8:0]};
+  assign sum_low = {1'b0, b_re[5:0]} + {1'b0, b_im[5:0]};
+  assign sum_middle0 = {1'b0, b_re[11:6]} + {1'b0, b_im[11:6]};
+  assign sum_middle1 = {1'b0, b_re[11:6]} + {1'b0, b_im[11:6]} + 7'd1;
+  assign sum_high0 = {b_re[15], b_re[15:12]} + {b_im[15], b_im[15:12]};
+  assign sum_high1 = {b_re[15], b_re[15:12]} + {b_im[15], b_im[15:12]} + 5'd1;
+  assign difference_low = {1'b0, b_re[5:0]} + {1'b0, ~b_im[5:0]} + 7'd1;
+  assign difference_middle0 = {1'b0, b_re[11:6]} + {1'b0, ~b_im[11:6]};
+  assign difference_middle1 = {1'b0, b_re[11:6]} + {1'b0, ~b_im[11:6]} + 7'd1;
+  assign difference_high0 = {b_re[15], b_re[15:12]} + {~b_im[15], ~b_im[15:12]};
+  assign difference_high1 = {b_re[15], b_re[15:12]} + {~b_im[15], ~b_im[15:12]} + 5'd1;
+  assign sum_middle = sum_low[6] ? sum_middle1 : sum_middle0;
+  assign difference_middle = difference_low[6] ? difference_middle1 : difference_middle0;
+  assign b_sum = {sum_middle[6] ? sum_high1 : sum_high0, sum_middle[5:0], sum_low[5:0]};
+  assign b_difference = {difference_middle[6] ? difference_high1 : difference_high0, difference_middle[5:0],
+                         difference_low[5:0]};
 
   // issue stage
   // the product is formed in three real products (Gauss) from the sums registered here; a T op
@@ -222,6 +325,7 @@ module engine_lane #(
   logic signed [16:0] op_b_x;
   logic signed [16:0] op_b_y;
   logic               op_conjugate;
+  logic               op_negate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,12 +347,18 @@ module engine_lane #(
     if (do_t || do_a) begin
       op_a_re <= a_value[63:32];
       op_a_im <= a_value[31:0];
-      {op_a_carry, op_a_sum} <= split_add33(a_value[63:32], a_value[31:0]);
+      {op_a_carry, op_a_sum} <= a_sum;
     end
     op_b_re <= b_value[31:16];
-    op_b_x <= a_phase ? b_difference : b_sum;
-    op_b_y <= a_phase ? b_sum : b_difference;
+    op_b_x <= b_swap ? b_difference : b_sum;
+    op_b_y <= b_swap ? b_sum : b_difference;
     op_conjugate <= !t_phase && !a_phase;
+  end
+
+  // the inverse of op_conjugate for the product tree, kept apart from the shared rows' sign
+  (* keep *)
+  always_ff @(posedge clk) begin
+    op_negate <= t_phase || a_phase;
   end
 
   // the read is presented while the T op is fetched, so the element is in the wrapper register
@@ -272,6 +382,7 @@ module engine_lane #(
     .b_x       (op_b_x),
     .b_y       (op_b_y),
     .conjugate (op_conjugate),
+    .negate    (op_negate),
     .round     (op_t),
     .re_sum    (re_sum),
     .re_carry  (re_carry),

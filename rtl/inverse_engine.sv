@@ -150,7 +150,8 @@ module inverse_engine #(
   logic [1:0] pending_valid;
   logic [1:0] guarded;
   logic [7:0] cycles;
-  logic       apply;
+  logic [1:0] apply;
+  logic [1:0] pending_valid_next;
   logic       decided;
   logic [1:0] term_kind;
   logic       term_ctx;
@@ -158,7 +159,28 @@ module inverse_engine #(
   logic       guard_hit;
   logic       s_ready;
 
-  assign apply = pending_valid[ctx] && !first;
+  // The pending term is applied when the context has one and the pass is not a first one. Each
+  // lane has its own kept register of that, loaded from the next command fields and flags, so
+  // that the flag reaches its operand gates without a decode in front.
+  always_comb begin
+    pending_valid_next = pending_valid;
+    if (!enable) begin
+      pending_valid_next = '0;
+    end else if (decided) begin
+      pending_valid_next[term_ctx] = forms;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply <= '0;
+    end else if (take) begin
+      apply <= {2{pending_valid_next[cmd_ctx] && !cmd_first}};
+    end else begin
+      apply <= {2{pending_valid_next[ctx] && !first}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,19 +258,21 @@ module inverse_engine #(
   logic [6:0]       shy;
 
   // the weights are read through the lanes' port in the cycle of term_done, so a pass on the
-  // other context starts a cycle later; the port's context is registered for its fanout
-  logic term_finishing;
-  logic read_ctx;
+  // other context starts a cycle later. The port's context is registered in ten kept copies,
+  // one for each t entry and one for each half of u, so that none drives a buffer tree.
+  logic       term_finishing;
+  logic [9:0] read_ctx;
 
   assign weights_hold = term_weights && term_ctx != ctx;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ctx <= 1'b0;
+      read_ctx <= '0;
     end else if (term_finishing && term_weights) begin
-      read_ctx <= term_ctx;
+      read_ctx <= {10{term_ctx}};
     end else begin
-      read_ctx <= take ? cmd_ctx : ctx;
+      read_ctx <= {10{take ? cmd_ctx : ctx}};
     end
   end
 
@@ -302,6 +326,18 @@ module inverse_engine #(
   // the first read comes with go, before pass_copy is loaded
   assign read_copy = go ? copy[ctx] : pass_copy;
 
+  // copies of pass_copy for the read data, one for each half word of each lane
+  logic [1:0][1:0] data_copy;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_copy <= '0;
+    end else if (go) begin
+      data_copy <= {4{copy[ctx]}};
+    end
+  end
+
   for (genvar l = 0; l < 2; l++) begin : g_lane
     engine_lane #(
       .LANE (1'(l))
@@ -311,7 +347,7 @@ module inverse_engine #(
       .enable       (enable),
       .go           (go),
       .first        (first),
-      .apply        (apply),
+      .apply        (apply[l]),
       .t_row        (t_row),
       .u_column     (u_column),
       .v            (v),
@@ -338,7 +374,8 @@ module inverse_engine #(
     assign y_enable[l] = y_write[l] || (lane_rd_en[l] && read_copy);
     assign x_addr[l] = {ctx, x_write[l] ? lane_wr_word[l] : lane_rd_word[l]};
     assign y_addr[l] = {ctx, y_write[l] ? lane_wr_word[l] : lane_rd_word[l]};
-    assign lane_rd_data[l] = pass_copy ? y_rdata[l] : x_rdata[l];
+    assign lane_rd_data[l][63:32] = data_copy[l][1] ? y_rdata[l][63:32] : x_rdata[l][63:32];
+    assign lane_rd_data[l][31:0] = data_copy[l][0] ? y_rdata[l][31:0] : x_rdata[l][31:0];
   end
 
   sram_64x64 u_inv_x0 (
@@ -386,8 +423,9 @@ module inverse_engine #(
   logic signed [35:0] read_q_im;
   logic signed [35:0] early_q_re;
   logic signed [35:0] early_q_im;
-  logic               product_valid;
   logic               s_start;
+  logic               product_valid_next;
+  logic               s_start_next;
   logic [35:0]        product_q;
   logic [15:0]        product_v;
 
@@ -419,8 +457,9 @@ module inverse_engine #(
     .s_last             (s_last),
     .s_ready            (s_ready),
     .b                  (b),
-    .product_valid      (product_valid),
     .s_start            (s_start),
+    .product_valid_next (product_valid_next),
+    .s_start_next       (s_start_next),
     .product_q          (product_q),
     .product_v          (product_v),
     .read_index         (read_index),
@@ -433,44 +472,45 @@ module inverse_engine #(
 
   // denominator, reciprocal, u and t
   engine_term u_term (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .enable          (enable),
-    .load_sel        (load_sel),
-    .s_last          (s_last),
-    .s_ready         (s_ready),
-    .b               (b),
-    .kind            (kind),
-    .ctx             (ctx),
-    .k_value         (k_value),
-    .guarded         (guarded[ctx]),
-    .s_product_valid (product_valid),
-    .s_start         (s_start),
-    .s_product_q     (product_q),
-    .s_product_v     (product_v),
-    .read_index      (read_index),
-    .read_q_re       (read_q_re),
-    .read_q_im       (read_q_im),
-    .early_row       (early_row),
-    .early_q_re      (early_q_re),
-    .early_q_im      (early_q_im),
-    .decided         (decided),
-    .term_kind       (term_kind),
-    .term_ctx        (term_ctx),
-    .forms           (forms),
-    .guard_hit       (guard_hit),
-    .u_we            (u_we),
-    .u_we_index      (u_we_index),
-    .u_data          (u_data),
-    .t_we            (t_we),
-    .t_we_index      (t_we_index),
-    .t_data          (t_data),
-    .finishing       (term_finishing),
-    .done            (term_done),
-    .weights         (term_weights),
-    .weight_zero     (weight_zero),
-    .rs              (rs),
-    .shy             (shy)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .enable               (enable),
+    .load_sel             (load_sel),
+    .s_last               (s_last),
+    .s_ready              (s_ready),
+    .b                    (b),
+    .kind                 (kind),
+    .ctx                  (ctx),
+    .k_value              (k_value),
+    .guarded              (guarded[ctx]),
+    .s_start              (s_start),
+    .s_start_next         (s_start_next),
+    .s_product_valid_next (product_valid_next),
+    .s_product_q          (product_q),
+    .s_product_v          (product_v),
+    .read_index           (read_index),
+    .read_q_re            (read_q_re),
+    .read_q_im            (read_q_im),
+    .early_row            (early_row),
+    .early_q_re           (early_q_re),
+    .early_q_im           (early_q_im),
+    .decided              (decided),
+    .term_kind            (term_kind),
+    .term_ctx             (term_ctx),
+    .forms                (forms),
+    .guard_hit            (guard_hit),
+    .u_we                 (u_we),
+    .u_we_index           (u_we_index),
+    .u_data               (u_data),
+    .t_we                 (t_we),
+    .t_we_index           (t_we_index),
+    .t_data               (t_data),
+    .finishing            (term_finishing),
+    .done                 (term_done),
+    .weights              (term_weights),
+    .weight_zero          (weight_zero),
+    .rs                   (rs),
+    .shy                  (shy)
   );
 
   assign pass_done = term_done;

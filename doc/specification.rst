@@ -354,11 +354,16 @@ weights pass of the first user, then a downdate, a correction and a weights
 pass in each of the three gaps. At 72 cycles a pass that is 19,152 cycles,
 within the 20,480 cycles of a window at one snapshot per 80 cycles. Each SIC
 pass delays the build of the next window by one pass, and the build catches
-up by the 8 cycles that each 80-cycle snapshot period leaves over a pass.
-The ten SIC passes of a window have all started 9,000 cycles after its
-boundary, so the build of the next window is at most 720 cycles behind and
-has caught up about 7,200 cycles later, well before that window's last
-snapshot.
+up by what each 80-cycle snapshot period leaves over a pass. The next build
+command follows ``pass_done`` by about six cycles, so with the 71-cycle
+loop a build pass starts every 77 cycles and the build gains only 3 cycles
+in each snapshot period, not the 8 that the loop alone would leave. The
+ten SIC passes of a window have all started 9,000 cycles after its
+boundary. The bench's workload run passes with back-to-back windows at
+71 cycles; with a 72-cycle loop the build was still five passes behind at
+the next boundary and the weights pass started after the first symbol was
+due, so the loop has no spare cycle until the build command is issued
+ahead of ``pass_done``.
 
 The first-symbol offset ``F`` must cover, from the boundary, the capture of
 snapshot 255 into its buffer and the read back (about 5 cycles), build pass

@@ -23,8 +23,8 @@ congestion are open (see Status).
 | update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | signoff bench, commit c73b08b |
 | first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | signoff bench, commit c73b08b |
 | last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, commit c73b08b |
-| synthesized size | 1.5 times the planned 62,000 cells at most | 90,433 logic cells (passes) | signoff size, r06, commit c73b08b |
-| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.189 ns (r05), -2.742 ns (r06, smaller engine) | r05 e36e6fd, r06 ffa4d94 and 9ade7ad |
+| synthesized size | 1.5 times the planned 62,000 cells at most | 91,442 logic cells (passes) | signoff size, commit f3cb28b |
+| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.506 ns, TNS -87.5 ns (open) | r07, commit f3cb28b |
 | main clock, slow corner, after the clock tree | no negative slack at sign-off | -3.393 ns, TNS -1,153 ns, hold +0.030 ns | r06 |
 | global route overflow | none | 22,879 (Metal4 7,209, Metal5 8,881) | r06 |
 | utilization at the outline | 52% | 52.0% at floorplan, 59.3% placed | r06 |
@@ -39,7 +39,7 @@ congestion are open (see Status).
 ## Status
 
 Closed: the specification, the bit-exact reference model with its accuracy
-tests, the full RTL (two lanes, 90,433 synthesized cells), the
+tests, the full RTL (two lanes, 91,442 synthesized cells), the
 self-checking testbench with eleven runs, constraints for the `func` and
 `shift` modes, and the flow through synthesis, floorplan, power grid, yield
 rules, scan insertion, placement, the clock tree and global routing, with
@@ -50,10 +50,11 @@ reports) run and fail on their bad inputs.
 
 Open:
 
-- Timing. After placement the lanes' operand selects in front of the
-  Gauss pre-adds miss by up to 2.7 ns, and the term, accumulator,
-  canceller and beamformer by 1.2 to 1.8 ns (run r06). The next RTL step
-  registers those selects and splits the remaining adds.
+- Timing. After placement (run r07) the term store's read context to the
+  lanes' b operand sum misses by 1.51 ns and the pass start to the lanes'
+  SRAM read enables by 1.48 ns, both over long wires; the beamformer by
+  0.95 ns. The update loop has no spare cycle for another register
+  (specification, Schedule).
 - Routing congestion over and beside the western SRAM column (run r06,
   22,879 overflow), which needs a floorplan change before detailed routing
   can be judged (D8).

@@ -57,8 +57,8 @@ module engine_term_store (
 
   // a copy of the read context for each t entry and each half of u
   for (genvar e = 0; e < 8; e++) begin : g_read
-    assign t_row[e] = t_file[read_ctx[e]][e];
-    assign u_column[e] = u_file[read_ctx[8 + e / 4]][e];
+    assign t_row[e] = read_ctx[e] ? t_file[1][e] : t_file[0][e];
+    assign u_column[e] = read_ctx[8 + e / 4] ? u_file[1][e] : u_file[0][e];
   end
 
 endmodule

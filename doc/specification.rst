@@ -536,16 +536,28 @@ band S        sequencer, register port, at least 60 um tall
 ============  ====================================================
 
 Capture and the descriptor store take the spine on the west side, next to
-their pins. Band heights follow each band's synthesized area at about 45%
+their pins. Capture's write and read selects of a buffer slice are the
+exception: they are placed with the slice's SRAMs, in band M for slices 0
+and 1 and in band S for slice 2, and the floorplan finds them by the nets
+that they share with those SRAMs and their read registers. In the spine,
+every buffer bit ran from its SRAM pin to the spine and back along the
+rows, which only Metal5 and TopMetal1 can cross. That traffic caused most of
+the global-route overflow of run r06, and moving the selects is a change of
+the plan's floorplan. The input register and the counters stay in the
+spine.
+
+Band heights follow each band's synthesized area at about 45%
 density, because scan, padding, the clock tree and repair add about 40% to
 it. Each band is enforced as a placement fence of two boxes: the band
 itself and the strip of the spine west of its SRAM rows, since the bands
 alone cannot hold their units at the measured size. The spine keeps a fence
-of its own, sized for capture and the descriptor store at 45% density
-(249 um wide at the count of run r03). This widening of the bands into the
-spine is a change of the plan's floorplan. Snapshot and descriptor pins are on the west edge, symbol pins on the
-east edge, and the register port, scan, clocks and resets on the south
-edge, with ``clk`` below the gap.
+of its own, sized for capture's input side and the descriptor store at 45%
+density (244 um wide at the count of run r08). This widening of the bands
+into the spine is also a change of the plan's floorplan.
+
+Snapshot and descriptor pins are on the west edge, symbol pins on the east
+edge, and the register port, scan, clocks and resets on the south edge,
+with ``clk`` below the gap.
 
 Power grid and yield rules
 --------------------------

@@ -110,6 +110,35 @@ set bands {
   M {*u_beamformer/* *u_canceller/* *u_buf_a0/* *u_buf_a1/* *u_buf_b0/* *u_buf_b1/*}
   S {*u_sequencer/* *u_register_port/* *u_buf_a2/* *u_buf_b2/*}
 }
+
+# buffer ports
+# Capture's write and read selects of a slice join the band that faces the slice's
+# memories, by the nets they share with the memories and their read registers. In the
+# spine they sent every buffer bit along the memory rows and back.
+set slice_band {u_buf_a0 M u_buf_b0 M u_buf_a1 M u_buf_b1 M u_buf_a2 S u_buf_b2 S}
+set port_band [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_capture/* $name] || [string match u_capture/u_buf_* $name]} {
+    continue
+  }
+  set votes [dict create M 0 S 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[regexp {^u_capture/(u_buf_[ab][0-2])/} [[$other getInst] getName] -> slice]} {
+        dict incr votes [dict get $slice_band $slice]
+      }
+    }
+  }
+  if {[dict get $votes M] + [dict get $votes S] > 0} {
+    dict set port_band $inst [expr {[dict get $votes M] >= [dict get $votes S] ? "M" : "S"}]
+  }
+}
+
 set band_width [expr {2 * $memory_width + $gap}]
 set rows_height [expr {2 * $small_height + 3 * $large_height}]
 set free_height [expr {$core_height - $rows_height - 4 * 1.68}]
@@ -118,10 +147,15 @@ foreach {band patterns} $bands {
   foreach pattern $patterns {
     lappend found {*}[get_cells -filter "ref_name !~ RM_IHPSG13_*" $pattern]
   }
-  set found [lsort -unique $found]
+  set found [lmap cell [lsort -unique $found] {sta::sta_to_db_inst $cell}]
+  dict for {inst port} $port_band {
+    if {$port eq $band} {
+      lappend found $inst
+    }
+  }
   set area 0.0
-  foreach cell $found {
-    set master [[sta::sta_to_db_inst $cell] getMaster]
+  foreach inst $found {
+    set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
   dict set band_area $band $area
@@ -249,7 +283,7 @@ foreach inst [$block getInsts] {
 # the halos' area, which global placement charges to every fence.
 set spine_cells {}
 set spine_area 0.0
-set banded [dict create]
+set banded $port_band
 foreach {band patterns} $bands {
   foreach pattern $patterns {
     foreach cell [get_cells -filter "ref_name !~ RM_IHPSG13_*" $pattern] {

@@ -15,4 +15,5 @@ r03  10fa975   detailed placement  -19.985   -5,423      +0.303  --        --   
 r04  8bf9732   detailed placement  -8.655    -1,574      +0.303  --        --     2,472,369   r04_buffer_chains.rst
 r05  e36e6fd   detailed placement  -1.189    -48.8       --      --        --     2,503,256   r05_datapath_pipelining.rst
 r06  9ade7ad   global route        -3.393    -1,153      +0.030  22,879    --     2,305,074   r06_clock_tree_and_global_route.rst
+r08  6af3ed0   detailed placement  -3.089    -604.6      --      4,120     --     2,308,908   r08_floorplan_congestion.rst
 ===  ========  ==================  ========  ==========  ======  ========  =====  ==========  ===============================

@@ -3,9 +3,9 @@ open_stage cts
 
 # routing resources
 # Metal2 is the cells' pin layer and fills first; its adjustment keeps room for pin
-# access, which shortens detailed routing. Metal3 is held back less than on a block with
-# a free Metal5, because over the SRAM rows only Metal5 runs across, a quarter of it
-# reserved, so the bands' horizontal wiring falls to Metal3. The reserved Metal5 tracks
+# access, which shortens detailed routing. Metal3 is held back less, because only Metal5
+# runs across the SRAM rows, a quarter of it reserved, so the bands' horizontal wiring
+# falls to Metal3. The reserved Metal5 tracks
 # are obstructions already, so Metal5 carries no extra adjustment.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3

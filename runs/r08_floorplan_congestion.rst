@@ -50,11 +50,11 @@ floorplan check passes on the placed database, with band densities of
 56.8% (T), 50.8% (M), 19.8% (S) and 40.9% (spine).
 
 The first global route, with the old adjustments (Metal2 0.65, Metal3
-0.5), still overflowed by 12,388. Metal3 is the only horizontal layer in
-the bands below Metal5, and its adjustment of 0.5 had been taken from a
-block whose Metal5 was free. Here Metal5 over the SRAM rows is a quarter
-reserved and carries the supply straps, so the global-route stage now sets
-Metal2 to 0.5 and Metal3 to 0.3. Metal4, Metal5 and TopMetal1 stay at 0.15,
+0.5), still overflowed by 12,388. Metal3 is the only horizontal routing
+layer below Metal5, and an adjustment of 0.5 kept half of it out of use in
+the bands. Metal5, the only layer that crosses the SRAM rows horizontally,
+is a quarter reserved and carries the supply straps, so the global-route
+stage now sets Metal2 to 0.5 and Metal3 to 0.3. Metal4, Metal5 and TopMetal1 stay at 0.15,
 and the yield rules are unchanged. With that the same placement gives::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow

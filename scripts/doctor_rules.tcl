@@ -27,7 +27,8 @@ set swire [lindex [[$block findNet VDD] getSWires] 0]
 odb::dbSBox_create $swire [$tech findLayer Metal5] $x [expr {$y - round(0.5 * $dbu)}] [expr {$x + round(20 * $dbu)}] [expr {$y + round(0.5 * $dbu)}] STRIPE
 puts "VDD strap added on the reserved track at y = [ord::dbu_to_microns $y]"
 
-# the right-hand neighbour of a scan flop moved against it
+# the right-hand neighbour of a scan flop moved against it; fill is exempt from padding,
+# so the neighbour is the nearest cell that is not fill
 set flop ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
@@ -39,7 +40,8 @@ set flop_box [$flop getBBox]
 set neighbour ""
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[$box yMin] == [$flop_box yMin] && [$box xMin] >= [$flop_box xMax] && ![[$inst getMaster] isBlock]} {
+  if {[$box yMin] == [$flop_box yMin] && [$box xMin] >= [$flop_box xMax] && ![[$inst getMaster] isBlock]
+      && [[$inst getMaster] getType] ne "CORE_SPACER"} {
     if {$neighbour eq "" || [$box xMin] < [[$neighbour getBBox] xMin]} {
       set neighbour $inst
     }

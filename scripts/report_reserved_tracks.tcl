@@ -23,7 +23,7 @@ proc check {kind owner xmin ymin xmax ymax} {
     return
   }
   incr violations
-  if {[llength $offenders] < 20} {
+  if {[llength $offenders] < 1000} {
     lappend offenders [format "%-13s %-40s (%.3f %.3f) (%.3f %.3f) on the track at y = %.3f" $kind $owner \
       [ord::dbu_to_microns $xmin] [ord::dbu_to_microns $ymin] [ord::dbu_to_microns $xmax] [ord::dbu_to_microns $ymax] [ord::dbu_to_microns $y]]
   }

@@ -17,4 +17,5 @@ r05  e36e6fd   detailed placement  -1.189    -48.8       --      --        --   
 r06  9ade7ad   global route        -3.393    -1,153      +0.030  22,879    --     2,305,074   r06_clock_tree_and_global_route.rst
 r07  f3cb28b   detailed placement  -1.506    -87.5       --      --        --     2,327,995   r07_select_registers.rst
 r08  6af3ed0   detailed placement  -3.089    -604.6      --      4,120     --     2,308,908   r08_floorplan_congestion.rst
+r09  c73b08b   GDS, sign-off run   -11.092   -5,194      -0.126  22,879    77,667 2,468,151   r09_first_routed_database.rst
 ===  ========  ==================  ========  ==========  ======  ========  =====  ==========  ===============================

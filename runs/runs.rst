@@ -6,16 +6,16 @@ with 5% OCV and 0.2 ns setup uncertainty, hold at the fast corner. Area is
 the synthesized logic area for a synthesis run and OpenROAD's design area
 (report_design_area) after a placement or routing stage.
 
-===  ========  ==================  ========  ==========  ======  ========  =====  ==========  ===============================
-run  commit    stage reached       WNS ns    TNS ns      hold    overflow  DRC    area um2    record
-===  ========  ==================  ========  ==========  ======  ========  =====  ==========  ===============================
-r01  0c8b88c   synthesis           --        --          --      --        --     1,509,895   r01_first_synthesis.rst
-r02  0c8b88c   detailed placement  -4.844    -2,570.9    +0.054  5.3%      --     1,843,025   r02_first_placement.rst
-r03  10fa975   detailed placement  -19.985   -5,423      +0.303  --        --     2,452,912   r03_synthesis_settings_and_fences.rst
-r04  8bf9732   detailed placement  -8.655    -1,574      +0.303  --        --     2,472,369   r04_buffer_chains.rst
-r05  e36e6fd   detailed placement  -1.189    -48.8       --      --        --     2,503,256   r05_datapath_pipelining.rst
-r06  9ade7ad   global route        -3.393    -1,153      +0.030  22,879    --     2,305,074   r06_clock_tree_and_global_route.rst
-r07  f3cb28b   detailed placement  -1.506    -87.5       --      --        --     2,327,995   r07_select_registers.rst
-r08  6af3ed0   detailed placement  -3.089    -604.6      --      4,120     --     2,308,908   r08_floorplan_congestion.rst
-r09  c73b08b   GDS, sign-off run   -11.092   -5,194      -0.126  22,879    77,667 2,468,151   r09_first_routed_database.rst
-===  ========  ==================  ========  ==========  ======  ========  =====  ==========  ===============================
+===  ========  ==================  ========  ==========  ======  ========  ======  ==========  =====================================
+run  commit    stage reached       WNS ns    TNS ns      hold    overflow  DRC     area um2    record
+===  ========  ==================  ========  ==========  ======  ========  ======  ==========  =====================================
+r01  0c8b88c   synthesis           --        --          --      --        --      1,509,895   r01_first_synthesis.rst
+r02  0c8b88c   detailed placement  -4.844    -2,570.9    +0.054  5.3%      --      1,843,025   r02_first_placement.rst
+r03  10fa975   detailed placement  -19.985   -5,423      +0.303  --        --      2,452,912   r03_synthesis_settings_and_fences.rst
+r04  8bf9732   detailed placement  -8.655    -1,574      +0.303  --        --      2,472,369   r04_buffer_chains.rst
+r05  e36e6fd   detailed placement  -1.189    -48.8       --      --        --      2,503,256   r05_datapath_pipelining.rst
+r06  9ade7ad   global route        -3.393    -1,153      +0.030  22,879    --      2,305,074   r06_clock_tree_and_global_route.rst
+r07  f3cb28b   detailed placement  -1.506    -87.5       --      --        --      2,327,995   r07_select_registers.rst
+r08  6af3ed0   detailed placement  -3.089    -604.6      --      4,120     --      2,308,908   r08_floorplan_congestion.rst
+r09  c73b08b   GDS, sign-off run   -11.092   -5,194      -0.126  22,879    77,667  2,468,151   r09_first_routed_database.rst
+===  ========  ==================  ========  ==========  ======  ========  ======  ==========  =====================================

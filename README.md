@@ -12,9 +12,9 @@ It is delivered flat, with ten SRAMs, scan and clock gating.
 ![placed layout](runs/r06_placed.png)
 
 The block is not signed off. The RTL passes every bench run and every
-function check of the sign-off command, and fits its size ceiling; the flow
-reaches the clock tree and global routing, but timing and routing
-congestion are open (see Status).
+function check of the sign-off command, and fits its size ceiling. The flow
+reaches a routed database and a GDS (run r09, on an earlier RTL), which the
+sign-off command judged whole: timing and routing are open (see Status).
 
 ## Targets
 
@@ -26,15 +26,17 @@ congestion are open (see Status).
 | synthesized size | 1.5 times the planned 62,000 cells at most | 91,442 logic cells (passes) | signoff size, commit f3cb28b |
 | main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.506 ns, TNS -87.5 ns (open) | r07, commit f3cb28b |
 | main clock, slow corner, after the clock tree | no negative slack at sign-off | -3.393 ns, TNS -1,153 ns, hold +0.030 ns | r06 |
-| global route overflow | none | 22,879 (Metal4 7,209, Metal5 8,881) | r06 |
+| global route overflow | none | 22,879 (r06); 4,120 with the reworked floorplan, before the clock tree | r06; r08, commit fdda0d1 |
+| detailed routing | no router marker | 77,667 markers after two iterations | r09 |
+| sign-off timing of the routed database | no negative slack | setup -11.092 ns (slow), hold -0.126 ns (fast), recovery -1.676 ns | r09, RTL of commit c73b08b |
 | utilization at the outline | 52% | 52.0% at floorplan, 59.3% placed | r06 |
 | band density after placement | about 60% at most | T 56.7, M 50.5, S 17.3, spine 41.4% | r06 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, commit c73b08b |
 | coverage | 90% of lines and branches | passed | signoff coverage, commit 849bf2c |
 | gate-level bench on the synthesized netlist | every run from every start | passed | signoff gatesim, r06 |
-| equivalence, crossings of the clock-tree database | proved | passed | signoff equiv, crossings on r06's clock-tree database |
+| gate-level bench, equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed | signoff, r09 |
 | static IR drop | 3% per rail | not run | |
-| clock nets, reserved tracks, padding reports | from the routed database | padding and reserved tracks pass on the placed database; the routed reports are not run | r06 |
+| clock nets, reserved tracks, padding reports | from the routed database | clock layers fail (1,571, the root net on TopMetal1 and Metal3), reserved tracks fail (85 jogs), padding passes | make rule-reports, r09 |
 
 ## Status
 
@@ -42,8 +44,8 @@ Closed: the specification, the bit-exact reference model with its accuracy
 tests, the full RTL (two lanes, 91,442 synthesized cells), the
 self-checking testbench with eleven runs, constraints for the `func` and
 `shift` modes, and the flow through synthesis, floorplan, power grid, yield
-rules, scan insertion, placement, the clock tree and global routing, with
-stage scripts for detailed routing, fill, the final views and the GDS.
+rules, scan insertion, placement, the clock tree, global and detailed
+routing, fill, the final views and the GDS, and `make signoff`.
 The project's own checks (scan shift simulation through all nine chains,
 the four-state check of control outputs after reset, and the three rule
 reports) run and fail on their bad inputs.
@@ -56,13 +58,18 @@ Open:
   0.95 ns. The update loop has no spare cycle for another register
   (specification, Schedule).
 - Routing congestion over and beside the western SRAM column (run r06,
-  22,879 overflow), which needs a floorplan change before detailed routing
-  can be judged (D8).
+  22,879 overflow, D8). Fencing capture's buffer logic with its SRAM slices
+  and lowering the Metal2 and Metal3 adjustments leaves 4,120 (run r08);
+  the rest comes from band M's logic drawn west of its SRAM rows.
+- The first routed database (run r09, RTL of commit c73b08b, bounded
+  detailed routing) has 77,667 router markers and 607 antenna nets; the
+  clock root net left Metal4 and Metal5 and some Metal5 jogs cross reserved
+  tracks. Its GDS and sign-off report exist; DRC, LVS and IR are in
+  `signoff/pending` with their state.
 - The SRAM clock pins lead their registers by 0.85 ns, short of the
   0.90 ns that the specification derives; hold repair covers the rest.
-- Detailed routing, GDS, power and IR, DRC and LVS, and the rule reports on
-  the routed database. Each open sign-off item is listed in
-  `signoff/pending` with its figure.
+- Each open sign-off item is listed in `signoff/pending` with its figure.
+  RTL freeze is not declared: the RTL still changes for timing.
 - A strong user whose descriptor channel is wrong by 5% places a null on
   itself, because its own signal is in the covariance that forms its
   weights; the following users are still served (specification, Accuracy).

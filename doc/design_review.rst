@@ -57,7 +57,7 @@ test or run that covers it, with its outcome on the design as it stands.
      - Narrow Metal4 stripes in the logic areas tie every rail to the
        Metal5 straps.
      - Sign-off grid, ir and lvs checks and the reserved-track report.
-       Open: the stripes are built and check_power_grid passes after placement, but the routed checks are not run yet.
+       The grid and ir checks pass on the routed database of run r09 (0.356% static drop); LVS of that GDS is in signoff/pending. The reserved-track report finds 85 signal jogs on reserved tracks and no supply shape there.
    * - D6
      - Bands sized at 60% of their synthesized area grow to 84 to 88%
        with scan, padding, the clock tree and repair.

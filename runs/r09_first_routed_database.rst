@@ -75,4 +75,20 @@ clocks                  clock-pin slew 229 ps at the typical corner on five
                         150 ps)
 rtl                     fails as expected: the layout is older than the RTL
                         (2,132 registers differ)
+ir                      passes: 4.277 mV, 0.356% of the supply, fed at the
+                        192 VDD and 195 VSS crossings with the chip's
+                        TopMetal2 straps; power 122.5 mW on the workload run
+                        (clock 41.8 mW, macros 10.2 mW)
+routing                 fails: 12,479 Metal2, 2,712 Metal4, 1,604 Metal5 and
+                        590 Metal3 spacing markers, cut shorts on every via
+                        layer, as the router left them
+antenna                 fails: 607 nets (repair left out)
+parasitics              fails: one net, ``u_inverse_engine/v[245]``, is open
+electrical              fails: 850 pins over the slew limit and 324 over the
+                        capacitance limit at the slow corner, on detoured
+                        nets (worst: SRAM read registers driving 776 fF)
 ======================  ========================================================
+
+Project checks: the scan shift simulation passes through all nine chains
+of the final netlist (1,379 to 1,380 flops on ``clk``, 41 on ``clk_reg``,
+no error, ``make scan-sim``), and the four-state check passes on the RTL.

@@ -35,7 +35,8 @@ sign-off command judged whole: timing and routing are open (see Status).
 | coverage | 90% of lines and branches | passed | signoff coverage, commit 849bf2c |
 | gate-level bench on the synthesized netlist | every run from every start | passed | signoff gatesim, r06 |
 | gate-level bench, equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed | signoff, r09 |
-| static IR drop | 3% per rail | not run | |
+| static IR drop | 3% per rail | 0.356% (4.277 mV), power 122.5 mW | signoff ir, r09 |
+| scan shift through every chain | every bit of all nine chains | passed on the final netlist | make scan-sim, r09 |
 | clock nets, reserved tracks, padding reports | from the routed database | clock layers fail (1,571, the root net on TopMetal1 and Metal3), reserved tracks fail (85 jogs), padding passes | make rule-reports, r09 |
 
 ## Status

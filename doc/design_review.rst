@@ -77,7 +77,7 @@ test or run that covers it, with its outcome on the design as it stands.
      - medium
      - An 80 um gap, band S at least 60 um tall, and part of the
        crossings on TopMetal1 over the SRAMs.
-     - Congestion map of the first global route (run r06). Open: 22,879 overflow, concentrated over and beside the western SRAM column, where the logic of band M, the slices of rows 1 to 4 and the capture logic meet; the gap and TopMetal1 over the SRAMs carry little. The floorplan is to be reworked before detailed routing is judged.
+     - Congestion map of the first global route (run r06). Open: 22,879 overflow, concentrated over and beside the western SRAM column, where the logic of band M, the slices of rows 1 to 4 and the capture logic meet; the gap and TopMetal1 over the SRAMs carry little. Fencing capture's buffer logic with its SRAM slices and lowering the Metal2 and Metal3 adjustments leaves 4,120 before the clock tree (run r08); still open.
    * - R1
      - With an inaccurate descriptor the canceller subtracts ``a h d``,
        but the downdate removes the fitted term, so the cancelled

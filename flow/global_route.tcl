@@ -40,6 +40,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "$leaf_nets leaf clock nets route as signals"
 
+# The clock ports' nets reach the root buffers and are above the leaves too, but the
+# database types them as signals, so the router took them up to TopMetal1 (run r09).
+foreach port {clk clk_reg} {
+  [[[ord::get_db_block] findBTerm $port] getNet] setSigType CLOCK
+}
+
 global_route \
   -congestion_iterations 10 \
   -congestion_report_file build/flow/congestion.rpt \

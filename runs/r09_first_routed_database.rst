@@ -34,11 +34,12 @@ Project checks on the final database (``make rule-reports``,
 ======================  ========================================================
 report                  result
 ======================  ========================================================
-clock layers            fails: 1,571 violations. The root net ``clk`` and some
-                        tree nets run on TopMetal1 (943 um) and Metal3
-                        (5,057 um): the router kept the layer range only on the
-                        nets it routed as clock nets, and the port net is not
-                        one of them.
+clock layers            fails: 1,571 violations on the 1,121 tree nets above
+                        the leaves: 1,114 Metal3 and 406 Metal2 segments
+                        (median 3.4 um, longest 35 um) where the router
+                        detoured or reached buffer pins in the congested
+                        region, 51 TopMetal1 segments on the root net ``clk``,
+                        which the database types as a signal, and 34 vias.
 reserved tracks         fails: 85 shapes, all short signal jogs on Metal5 that
                         cross a reserved track, left among the router's
                         markers.

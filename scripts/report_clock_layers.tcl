@@ -69,7 +69,7 @@ set violations 0
 set offenders {}
 proc offend {message} {
   incr ::violations
-  if {[llength $::offenders] < 20} {
+  if {[llength $::offenders] < 2000} {
     lappend ::offenders $message
   }
 }

@@ -37,7 +37,7 @@ sign-off command judged whole: timing and routing are open (see Status).
 | gate-level bench, equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed | signoff, r09 |
 | static IR drop | 3% per rail | 0.356% (4.277 mV), power 122.5 mW | signoff ir, r09 |
 | scan shift through every chain | every bit of all nine chains | passed on the final netlist | make scan-sim, r09 |
-| clock nets, reserved tracks, padding reports | from the routed database | clock layers fail (1,571, the root net on TopMetal1 and Metal3), reserved tracks fail (85 jogs), padding passes | make rule-reports, r09 |
+| clock nets, reserved tracks, padding reports | from the routed database | clock layers fail (1,571, mostly short Metal3 and Metal2 detours of tree nets, and the root net on TopMetal1), reserved tracks fail (85 jogs), padding passes | make rule-reports, r09 |
 
 ## Status
 
@@ -63,9 +63,9 @@ Open:
   and lowering the Metal2 and Metal3 adjustments leaves 4,120 (run r08);
   the rest comes from band M's logic drawn west of its SRAM rows.
 - The first routed database (run r09, RTL of commit c73b08b, bounded
-  detailed routing) has 77,667 router markers and 607 antenna nets; the
-  clock root net left Metal4 and Metal5 and some Metal5 jogs cross reserved
-  tracks. Its GDS and sign-off report exist; DRC, LVS and IR are in
+  detailed routing) has 77,667 router markers and 607 antenna nets; tree
+  nets detour on Metal3 and Metal2, the clock root net reached TopMetal1,
+  and some Metal5 jogs cross reserved tracks. Its GDS and sign-off report exist; DRC, LVS and IR are in
   `signoff/pending` with their state.
 - The SRAM clock pins lead their registers by 0.85 ns, short of the
   0.90 ns that the specification derives; hold repair covers the rest.

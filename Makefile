@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/imbabura_sic.sdc
 SETUP := flow/setup.tcl flow/yield_rules.tcl
 
-.PHONY: all synth global place cts grt route final gds signoff power-sources check-power-sources picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
+.PHONY: all synth global place cts grt route final gds signoff power-sources check-power-sources congestion-map picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
 all: gds
 
 # Each stage reruns only when the content of its inputs changes. A stage's
@@ -317,3 +317,7 @@ signoff_step = start=$$(date +%s); \
   if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
   echo "$(1) $$result $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_LOGS)/steps.txt; \
   echo "signoff $(1): $$result"
+
+# congestion map of the last global route
+congestion-map: $(FLOW)/grt.odb
+	python3 scripts/congestion_map.py $(FLOW)/congestion.rpt $(FLOW)/congestion.png

@@ -97,8 +97,8 @@ With global-route parasitics the worst setup slack is -8.110 ns
 (TNS -1,661 ns) against -3.393 ns with placement estimates, since the
 congested nets detour; hold at the fast corner is +0.104 ns.
 
-The congestion map (red horizontal, blue vertical overflow; generated from
-the router's congestion report) puts almost all of it over and beside the
+The congestion map (red horizontal, blue vertical overflow; drawn by
+``scripts/congestion_map.py`` from the router's congestion report) puts almost all of it over and beside the
 western SRAM column, x from about 650 to 1,500 um: horizontal overflow over
 rows 1 and 2, where only Metal5 (a quarter reserved) and TopMetal1 cross
 the SRAMs, and vertical overflow along the pin edges of rows 3 and 4 and

@@ -87,7 +87,8 @@ band S                 890               643                  219
 =====================  ================  ===================  ===================
 
 The picture is the congestion map of the second route (red horizontal,
-blue vertical overflow, drawn from the router's congestion report):
+blue vertical overflow, drawn by ``scripts/congestion_map.py`` from the
+router's congestion report):
 
 .. image:: r08_congestion.png
    :width: 600

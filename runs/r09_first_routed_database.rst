@@ -85,8 +85,8 @@ routing                 fails: 12,479 Metal2, 2,712 Metal4, 1,604 Metal5 and
                         layer, as the router left them
 antenna                 fails: 607 nets (repair left out)
 parasitics              fails: one net, ``u_inverse_engine/v[245]``, is open
-drc                     not finished: the deck run was still going after
-                        45 minutes and was stopped
+drc                     not finished: the deck run was still going after more than
+                        75 minutes and was stopped
 lvs                     fails: 1,670 shorts, where the router's markers left
                         wires touching (16 minutes; the SRAMs are black boxes)
 electrical              fails: 850 pins over the slew limit and 324 over the

@@ -19,9 +19,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # memory clock branches
-# Each SRAM clock pin moves to the tree buffer nearest to it whose output arrives 1.0 ns
-# before the registers' mean arrival, on the ungated part of the tree. The lead covers
-# the SRAMs' input hold at the slow corner (specification, Memories).
+# Each SRAM clock pin moves to the tree buffer nearest to it whose output arrives 1.0 to
+# 1.3 ns before the registers' mean arrival, on the ungated part of the tree. The lead
+# covers the SRAMs' input hold at the slow corner (specification, Memories), and a window
+# centred on 1.0 ns left run r09 at 0.85 ns after the SRAM pins loaded their branches.
 set block [ord::get_db_block]
 set register_arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]
 set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - 1.0}]
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-  if {abs($arrival - $target) < 0.2 && [ungated $inst]} {
+  if {$arrival <= $target && $arrival > $target - 0.3 && [ungated $inst]} {
     lappend branches $inst
   }
 }

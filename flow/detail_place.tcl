@@ -16,16 +16,17 @@ detailed_placement
 
 # buffer chains
 # repair_timing strings rebuffer cells along side paths, and legalization spreads them
-# until the path is worse than before repair. Take the chains out and repair again by
-# sizing alone, with the cells in their legal places. The database escapes the brackets
-# of names inside modules, and the timer takes them plain.
+# until the path is worse than before repair. Take the top level's chains out and repair
+# again by sizing alone, with the cells in their legal places. Chains inside the units
+# stay: taking them out too left run r06 at -3.764 ns against -2.742 ns.
 set chain_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match "*rebuffer*" [$inst getName]]} {
-    lappend chain_buffers [string map {\\ {}} [$inst getName]]
+  set name [$inst getName]
+  if {[string match "*rebuffer*" $name] && [string first / $name] < 0} {
+    lappend chain_buffers $name
   }
 }
-puts "rebuffer cells after the first repair: [llength $chain_buffers]"
+puts "top-level rebuffer cells after the first repair: [llength $chain_buffers]"
 if {[llength $chain_buffers] > 0} {
   remove_buffers {*}$chain_buffers
   estimate_parasitics -placement

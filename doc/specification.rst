@@ -600,3 +600,35 @@ While ``rst_n`` is asserted no snapshot or descriptor is accepted, no
 symbol is emitted and the register port does not acknowledge. A reset of
 ``rst_n`` alone returns every register of the ``clk`` domain to its reset
 value, clears ``CTRL.ENABLE`` and ends all windows.
+
+Verification
+------------
+
+The testbench drives the ports only, and every symbol is compared with the
+reference model's output for the same case file. The case files in
+``tests/cases`` are written by ``model/gen_cases.py``. The sign-off
+command's mutant check runs the bench against faults that it places in the
+synthesized logic. Three of its faults leave every port unchanged in any
+use that the interface allows, so no stimulus can catch them:
+
+=========================================  ==================================================
+fault                                      why no port sees it
+=========================================  ==================================================
+``vector_load`` on every take of a build   A take needs ``cmd_ready``, which follows the
+command (``inverse_engine``)               previous pass's last read of ``v``. The build's
+                                           snapshot is written into ``v`` at the edge that
+                                           sets ``vector_ready``, and ``go`` waits for it, so
+                                           the extra load is always overwritten unread.
+buffer A enabled in every cycle            Writes, addresses and data keep their own selects,
+(``capture``)                              so the fault adds reads only. Every reader takes
+                                           the read data two cycles after its own read, and
+                                           an extra read in the next cycle changes the macro
+                                           output only after that sample.
+``u_main_seen_sync`` without its reset     The flop still loads its first stage at every
+(``register_port``)                        ``clk_reg`` edge, and that stage is held at 1 by
+                                           the reset, so the two differ only until the first
+                                           edge inside a port reset. A port reset of at least
+                                           40 ns spans two ``clk_reg`` edges, and the holding
+                                           registers it could disturb are reloaded with the
+                                           next request.
+=========================================  ==================================================

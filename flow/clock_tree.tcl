@@ -1,6 +1,39 @@
 source flow/setup.tcl
 open_stage placed
 
+# reset distribution
+# Fanout repair builds the reset nets from sg13g2_buf_1, which drive 0.1 to 0.25 pF
+# across the bands in 0.8 to 1.4 ns a stage, and recovery failed by 0.87 ns at global
+# route in run r06. Every buffer between a reset synchronizer and the RESET_B pins
+# becomes an sg13g2_buf_4, ahead of the first parasitics estimate, which a master swap
+# after it leaves inconsistent (EST-0104).
+set block [ord::get_db_block]
+set reset_buffers [dict create]
+foreach inst [$block getInsts] {
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$reset_pin getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    if {[dict exists $reset_buffers $buffer]} {
+      break
+    }
+    dict set reset_buffers $buffer 1
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  }
+}
+set reset_master [[ord::get_db] findMaster sg13g2_buf_4]
+set resized 0
+foreach buffer [dict keys $reset_buffers] {
+  if {[lsearch {sg13g2_buf_1 sg13g2_buf_2} [[$buffer getMaster] getName]] >= 0} {
+    $buffer swapMaster $reset_master
+    incr resized
+  }
+}
+puts "reset distribution: [dict size $reset_buffers] buffers, $resized resized to sg13g2_buf_4"
+
 # clock tree
 # The kit's fanout limit of 8 binds the clock nets too, so leaf clusters take at most 8
 # sinks. Clock nets above the leaves keep to Metal4 and Metal5 (yield rules). Wide clock
@@ -105,37 +138,6 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals build/flow/cts_arrivals.rpt
-
-# reset distribution
-# Fanout repair builds the reset nets from sg13g2_buf_1, which drive 0.1 to 0.25 pF
-# across the bands in 0.8 to 1.4 ns a stage, and recovery failed by 0.87 ns at global
-# route in run r06. Every buffer between a reset synchronizer and the RESET_B pins
-# becomes an sg13g2_buf_4.
-set reset_buffers [dict create]
-foreach inst [$block getInsts] {
-  set reset_pin [$inst findITerm RESET_B]
-  if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
-    continue
-  }
-  set driver [[$reset_pin getNet] getFirstOutput]
-  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    set buffer [$driver getInst]
-    if {[dict exists $reset_buffers $buffer]} {
-      break
-    }
-    dict set reset_buffers $buffer 1
-    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-  }
-}
-set reset_master [[ord::get_db] findMaster sg13g2_buf_4]
-set resized 0
-foreach buffer [dict keys $reset_buffers] {
-  if {[lsearch {sg13g2_buf_1 sg13g2_buf_2} [[$buffer getMaster] getName]] >= 0} {
-    $buffer swapMaster $reset_master
-    incr resized
-  }
-}
-puts "reset distribution: [dict size $reset_buffers] buffers, $resized resized to sg13g2_buf_4"
 
 # timing repair at both corners
 repair_design

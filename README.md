@@ -31,7 +31,7 @@ sign-off command judged whole: timing and routing are open (see Status).
 | sign-off timing of the routed database | no negative slack | setup -11.092 ns (slow), hold -0.126 ns (fast), recovery -1.676 ns | r09, RTL of commit c73b08b |
 | utilization at the outline | 52% | 52.0% at floorplan, 59.3% placed | r06 |
 | band density after placement | about 60% at most | T 56.7, M 50.5, S 17.3, spine 41.4% | r06 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, commit c73b08b |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors cannot reach a port (specification, Verification) | signoff mutants, commit 49b123c |
 | coverage | 90% of lines and branches | passed | signoff coverage, commit 849bf2c |
 | gate-level bench on the synthesized netlist | every run from every start | passed | signoff gatesim, r06 |
 | gate-level bench, equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed | signoff, r09 |

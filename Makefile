@@ -320,4 +320,4 @@ signoff_step = start=$$(date +%s); \
 
 # congestion map of the last global route
 congestion-map: $(FLOW)/grt.odb
-	python3 scripts/congestion_map.py $(FLOW)/congestion.rpt $(FLOW)/congestion.png
+	python3 scripts/congestion_map.py $(FLOW)/congestion.rpt $(FLOW)/congestion.png $(FLOW)/placed.def

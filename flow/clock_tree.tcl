@@ -139,6 +139,27 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals build/flow/cts_arrivals.rpt
 
+# single-load repair buffers
+# Placement's repair leaves series chains of rebuffer cells, each driving one load, on
+# the lanes' paths (11 sg13g2_buf_1 and 2.0 ns on the worst path of run r10). They are
+# taken out here, and the repair below buffers again where a wire needs it.
+set single_load {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "*rebuffer*" $name]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+    lappend single_load [string map {\\ {}} $name]
+  }
+}
+puts "single-load rebuffer cells: [llength $single_load]"
+if {[llength $single_load] > 0} {
+  remove_buffers {*}$single_load
+  estimate_parasitics -placement
+}
+
 # timing repair at both corners
 repair_design
 # Setup repair is bounded here: the RTL's long stages are the cause of most misses, and

@@ -2,10 +2,10 @@ source flow/setup.tcl
 open_stage grt
 
 # detailed routing
-# Layers as at global routing; the router's own checker writes its markers. A bounded
-# number of search iterations (DROUTE_END_ITER) gives a routed database in known time
-# while global routing still overflows; the stock bound is 64.
-set end_iteration 64
+# Layers as at global routing; the router's own checker writes its markers. While global
+# routing still overflows, a bound of 10 search iterations (DROUTE_END_ITER, stock 64)
+# gives a routed database in known time.
+set end_iteration 10
 if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iteration $::env(DROUTE_END_ITER)
 }
@@ -22,7 +22,7 @@ route_all $end_iteration
 
 # antennas left after routing
 # Each repair costs another routing pass, so it runs only while violations remain.
-set rounds 2
+set rounds 1
 if {[info exists ::env(ANTENNA_ROUNDS)]} {
   set rounds $::env(ANTENNA_ROUNDS)
 }

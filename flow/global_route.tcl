@@ -54,11 +54,11 @@ global_route \
   -verbose
 
 # antennas
-# Diodes go in before detailed routing, so that the router connects them in one pass.
-# With overflow left, the incremental reroute after the diodes takes longer than the
-# whole global route; ANTENNA_ROUNDS=0 leaves the repair out.
+# Diodes are left to the detailed-routing stage. With overflow left, the incremental
+# reroute after 436 diodes here had run 26 minutes, five times the global route, without
+# ending (run r10); ANTENNA_ROUNDS set above 0 brings the repair back.
 estimate_parasitics -global_routing
-if {![info exists ::env(ANTENNA_ROUNDS)] || $::env(ANTENNA_ROUNDS) > 0} {
+if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) > 0} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   detailed_placement
 }

@@ -1,5 +1,8 @@
 source flow/setup.tcl
+# the constraints as after the tree, without the memories' ideal early latency
+set ::clock_tree_built 1
 open_stage routed
+set_propagated_clock [all_clocks]
 
 # filler
 # Fill cells only: decap cells would need routing space around them.
@@ -22,10 +25,7 @@ write_def build/flow/final.def
 write_verilog build/flow/final.v
 write_verilog -include_pwr_gnd build/flow/final_pg.v
 
-# timing with extracted parasitics and the tree's own latency
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+# timing with extracted parasitics
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/flow/final.spef

@@ -3,9 +3,10 @@ open_stage grt
 
 # detailed routing
 # Layers as at global routing; the router's own checker writes its markers. While global
-# routing still overflows, a bound of 10 search iterations (DROUTE_END_ITER, stock 64)
-# gives a routed database in known time.
-set end_iteration 10
+# routing still overflows, each search iteration takes about 25 minutes with 8 threads
+# and leaves most markers in place (run r10), so the router stops after two
+# (DROUTE_END_ITER, stock 64) and hands on a database in known time.
+set end_iteration 1
 if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iteration $::env(DROUTE_END_ITER)
 }
@@ -21,8 +22,9 @@ proc route_all {end_iteration} {
 route_all $end_iteration
 
 # antennas left after routing
-# Each repair costs another routing pass, so it runs only while violations remain.
-set rounds 1
+# Each repair costs another routing pass, so it runs only while violations remain, and
+# not at all while the routing is bounded (ANTENNA_ROUNDS).
+set rounds 0
 if {[info exists ::env(ANTENNA_ROUNDS)]} {
   set rounds $::env(ANTENNA_ROUNDS)
 }

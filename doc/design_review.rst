@@ -64,7 +64,7 @@ test or run that covers it, with its outcome on the design as it stands.
      - medium
      - Bands sized at about 45% of their synthesized area.
      - Band density after placement and the global-route overflow.
-       Density passed after the bands were fenced (run r06): T 56.7, M 50.5, S 17.3, spine 41.4%. The global route of run r06 overflows by 22,879, but over and beside the western SRAM column rather than in the bands (see D8). The fences take the strip of the spine west of each band's SRAM rows, a change of the plan that has not had its own review.
+       Density passed on the frozen RTL (run r10): T 57.2, M 51.5, S 19.6, spine 40.7%. Its global route overflows by 6,946, half of it at the west end of the SRAM columns and over rows 3 and 4 (see D8), and the rest in band M above row 2 and in band T below ``u_inv_x1``, where the product trees pack at the placer's target density of 0.60. A target of 0.45 for band M raised the overflow to 18,512 (run r11). The fences take the strip of the spine west of each band's SRAM rows, a change of the plan that has not had its own review.
    * - D7
      - The cell and area estimates of the plan are low.
      - medium
@@ -77,7 +77,7 @@ test or run that covers it, with its outcome on the design as it stands.
      - medium
      - An 80 um gap, band S at least 60 um tall, and part of the
        crossings on TopMetal1 over the SRAMs.
-     - Congestion map of the first global route (run r06). Open: 22,879 overflow, concentrated over and beside the western SRAM column, where the logic of band M, the slices of rows 1 to 4 and the capture logic meet; the gap and TopMetal1 over the SRAMs carry little. Fencing capture's buffer logic with its SRAM slices and lowering the Metal2 and Metal3 adjustments leaves 4,120 before the clock tree (run r08); still open.
+     - Congestion map of the first global route (run r06). Open: 22,879 overflow, concentrated over and beside the western SRAM column, where the logic of band M, the slices of rows 1 to 4 and the capture logic meet; the gap and TopMetal1 over the SRAMs carry little. Fencing capture's buffer logic with its SRAM slices and lowering the Metal2 and Metal3 adjustments left 6,946 with the clock tree on the frozen RTL (run r10): 1,645 at the west end of the western column, where capture's selects sit at the spine edge of band M's strip, far from their SRAM pins, and 850 over rows 3 and 4, where the weights cross on TopMetal1. Still open.
    * - R1
      - With an inaccurate descriptor the canceller subtracts ``a h d``,
        but the downdate removes the fitted term, so the cancelled

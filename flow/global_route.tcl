@@ -65,7 +65,10 @@ if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) > 0} {
 check_placement -verbose
 global_connect
 
-# timing with global-route parasitics
+# timing with global-route parasitics and the tree's own latency
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 check_constraints
 estimate_parasitics -global_routing
 set report build/flow/grt_timing.rpt

@@ -1,5 +1,8 @@
 source flow/setup.tcl
+# the constraints as after the tree, without the memories' ideal early latency
+set ::clock_tree_built 1
 open_stage cts
+set_propagated_clock [all_clocks]
 
 # routing resources
 # Metal2 is the cells' pin layer and fills first; its adjustment keeps room for pin
@@ -65,10 +68,7 @@ if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) > 0} {
 check_placement -verbose
 global_connect
 
-# timing with global-route parasitics and the tree's own latency
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+# timing with global-route parasitics
 check_constraints
 estimate_parasitics -global_routing
 set report build/flow/grt_timing.rpt

@@ -2,11 +2,9 @@ source flow/setup.tcl
 open_stage chains
 
 # electrical repair
-# The stitched chains give every scan flop a new input net. Wires over 400 um get
-# repeaters: single gates drove 0.13 pF across the bands with 1.8 ns of slew, under the
-# kit's limit, on the worst paths of run r10.
+# The stitched chains give every scan flop a new input net.
 estimate_parasitics -placement
-repair_design -max_wire_length 400
+repair_design
 
 # timing repair
 # The margin of 0.1 ns stands for what the placement estimate misses against routed
@@ -32,7 +30,7 @@ puts "top-level rebuffer cells after the first repair: [llength $chain_buffers]"
 if {[llength $chain_buffers] > 0} {
   remove_buffers {*}$chain_buffers
   estimate_parasitics -placement
-  repair_design -max_wire_length 400
+  repair_design
   repair_timing -setup -setup_margin 0.1 -skip_buffering
   detailed_placement
 }

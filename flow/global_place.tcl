@@ -40,11 +40,9 @@ puts "$moved cells moved into their fences"
 
 # global placement
 # Detailed placement applies the padding of the yield rules; the density here leaves
-# room for it. A target of 0.45, which spread band M's units over the whole band, raised
-# the global-route overflow from 6,946 to 18,512 (run r11). Timing-driven placement is
-# left off, because its trial buffering stops with RSZ-2008 in the fences, and so is
-# routability-driven placement, whose inflation overfills the spine and never settles
-# there; timing is repaired after placement.
+# room for it. Timing-driven placement is left off, because its trial buffering stops
+# with RSZ-2008 in the fences, and so is routability-driven placement, whose inflation
+# overfills the spine and never settles there; timing is repaired after placement.
 global_placement -skip_initial_place -density 0.60
 
 # The fences have served global placement. Legalization inside fences crashes in its

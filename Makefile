@@ -14,8 +14,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/imbabura_sic.sdc
 SETUP := flow/setup.tcl flow/yield_rules.tcl
 
-.PHONY: all synth global place cts grt route final gds signoff power-sources check-power-sources congestion-map picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
-all: gds
+.PHONY: all views synth global place cts grt route final gds signoff power-sources check-power-sources congestion-map picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
+all: gds views
 
 # Each stage reruns only when the content of its inputs changes. A stage's
 # .sum file holds the hashes of its inputs and is rewritten only when they differ.
@@ -120,6 +120,15 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
 	  klayout -zz -rd design_name=imbabura_sic -rd in_def=$(FLOW)/final.def -rd in_files="$(GDS_INPUTS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; exit 1)
+
+# hand-off views beside the GDS, netlist and SPEF: a timing model of each corner, each
+# written in a session of its own, the abstract, and the constraints of both modes
+views: $(FLOW)/final.odb
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW)/views_$$corner.log 2>&1 || (tail -20 $(FLOW)/views_$$corner.log; exit 1) || exit 1; \
+	done
+	SIGNOFF_MODE=shift VIEW_CORNER=typ $(OPENROAD) flow/views.tcl > $(FLOW)/views_shift.log 2>&1 || (tail -20 $(FLOW)/views_shift.log; exit 1)
+	ls $(FLOW)/views/handoff
 
 global: $(FLOW)/chains.odb
 cts: $(FLOW)/cts.odb

@@ -10,12 +10,15 @@ Views
 -----
 
 The hand-off views are the GDS, the LEF, Liberty for the slow, typical and
-fast corners, the final netlist, SPEF for each corner and the SDC of each
-mode, all built by ``make`` from the routed database. The Liberty of each
-corner is written in an OpenROAD session of its own, from an SDC without
-driving cells, so that the fast view does not carry the slow
-clock-to-output times. The flow reaches detailed placement at present, so
-these views are not built yet.
+fast corners, the final netlist, the SPEF and the SDC of each mode, all
+built by ``make`` from the final database (``make views`` for the LEF,
+Liberty and SDC). The Liberty of each corner is written in an OpenROAD
+session of its own, from the ``func`` constraints without driving cells,
+so that the fast view does not carry the slow clock-to-output times. The
+SPEF comes from the kit's nominal extraction rules and serves every
+corner. The present views come from a layout whose detailed routing was
+stopped with router markers left (run r10), so they serve trial
+integration only.
 
 Placement and pins
 ------------------

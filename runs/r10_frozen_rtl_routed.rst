@@ -1,11 +1,15 @@
-r10: the frozen RTL, placed, routed and signed off whole
-=======================================================
+r10: the frozen RTL, placed, routed and judged by sign-off
+=========================================================
 
 The RTL of commit 2691483 (the frozen RTL) through every stage on the
 floorplan of run r08, with ``NUM_CORES=8``: ``make grt`` from synthesis on
 commit 998088e, the clock-tree stage again on commit 088732a, the
-global-route stage on commit 7e19408 and detailed routing on commit
-@ROUTE_COMMIT@. Each stage was rerun only where its own script changed.
+global-route stage on commit 7e19408, detailed routing on commit aa88d86,
+and the final stage, the GDS and the views on commit 0bd0934. Each stage
+was rerun only where its own script changed, and the stage sums in the
+build match the scripts of commit fb83ef3. The clock-tree stage was run
+from a copy of its script that wrote to another folder, with the same
+commands and thread count.
 
 Synthesis and outline
 ---------------------
@@ -153,9 +157,120 @@ congestion, up to 0.6 pF), so it is not used here.
 Detailed routing
 ----------------
 
-@ROUTE@
+The first detailed route ran with a bound of ten iterations. It was
+stopped after the second, because the markers barely fell and each
+iteration took about 25 minutes with 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 93375.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 88928.     (iteration 1)
+
+The stage now stops after two iterations and leaves antennas while global
+routing overflows, and was run again so (``make route NUM_CORES=8``, 69
+minutes, with the same counts)::
+
+   Total wire length = 9631334 um.
+   Total number of vias = 918539.
+   [INFO ANT-0002] Found 640 net violations.
+   [INFO ANT-0001] Found 763 pin violations.
+
+The final stage (fill, views, extraction with the kit's nominal rules, 2
+minutes) times the layout with the tree's latency::
+
+   worst slack max -9.042
+   worst slack min -0.330
+   tns max -2374.495
+
+The worst endpoints are in the canceller (-9.04 ns), the beamformer
+(-7.17 ns) and the lanes (-6.56 ns), on nets that detour around the
+congestion.
 
 Final stage and sign-off
 ------------------------
 
-@SIGNOFF@
+``signoff run signoff/imbabura_sic.toml`` was run on the final database in
+three parts side by side, with their own output folders: every check but
+the decks (16 minutes), LVS (14 minutes) and DRC. The project's checks ran
+beside them (``make rule-reports``, ``rule-reports-fails``, ``scan-sim``,
+``scan-sim-fails``).
+
+::
+
+   SIGNOFF FAIL imbabura_sic (not signed off): 20 passed; failed: parasitics;
+   open: rtl, routing, antenna, slack, clocks, electrical, record;
+   not applicable: frozen, rebuilt, levels, faults; not run: drc, lvs
+
+The one failure is the pending row of the parasitics check, which now
+passes, and the row is removed.
+
+======================  ========================================================
+check                   result
+======================  ========================================================
+lock, design, bench,    pass
+coverage, mutants,
+size
+gatesim                 passes on the synthesized and the final netlist, every
+                        run from every start
+equiv, structure,       pass on the final netlist
+crossings
+placement, macros,      pass
+grid, corners, sdc,
+constrained,
+exceptions, parasitics
+power                   passes: 125.7 mW on the workload run at the typical
+                        corner
+ir                      passes: 0.265% on VDD (3.18 mV) and 0.320% on VSS
+                        (3.84 mV), fed at the 192 crossings of each net with
+                        the chip's straps
+slack                   setup -10.769 ns at the slow corner (2,918 of 23,159
+                        endpoints), -3.543 ns at the typical corner; hold
+                        -0.271 ns at the fast corner (161 endpoints, scan
+                        inputs in the term store); recovery met
+clocks                  357 ps of slew at the typical corner on six clock
+                        pins of ``u_inv_y1``'s read registers, against 150 ps
+electrical              770 pins over the slew limit and 327 over the
+                        capacitance limit at the slow corner, on detoured nets
+routing                 35,351 rule violations in 21 classes, no open net
+antenna                 640 nets
+rtl                     fails: 122 registers differ, 1,760 more and
+                        ``reg_rdata[24]`` and the engine's SRAM address pins
+                        are not matched
+lvs                     3,226 shorts; the other ten items pass
+drc                     @DRC@
+======================  ========================================================
+
+The rtl check had failed on run r09 too, and that failure was put down to
+the RTL changes since that layout. This layout is of the frozen RTL, so
+that explanation does not hold. The check finds no partner for 159
+registers of the RTL and 100 of the netlist, among them the lanes'
+``phase`` and slot registers and the engine's ``apply``, which synthesis
+re-encoded, and the registers that differ are in their fan-out. The
+gate-level bench passes on the same final netlist and equiv passes between
+it and the synthesized netlist, but neither proves the netlist equal to the
+RTL. The cause is not yet found.
+
+Project checks:
+
+======================  ========================================================
+check                   result
+======================  ========================================================
+scan shift              passes through all nine chains of the final netlist
+                        (1,394 or 1,395 flops on ``clk``, 41 on ``clk_reg``);
+                        the doctored netlist fails
+clock layers            fails: 1,552 violations, 1,070 Metal3 and 422 Metal2
+                        segments (median 3.4 um, longest 220 um), 20 TopMetal1
+                        segments and 40 vias
+reserved tracks         fails: 54 signal jogs on reserved Metal5 tracks
+padding                 passes: no cell in another cell's padding (15,430
+                        padded cells, 380,675 fill cells)
+bad inputs              all three reports fail on the doctored copy
+======================  ========================================================
+
+``make views`` wrote the timing models of the three corners, the abstract
+LEF and the SDC of both modes from this database.
+
+What failed or was not checked
+------------------------------
+
+The first detailed route (ten iterations) was stopped. The antenna repair
+at global route was stopped. Antennas were not repaired. The hold misses
+were not repaired after routing. Nothing in this run was signed off.

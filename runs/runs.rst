@@ -20,7 +20,7 @@ r06  9ade7ad   global route        -3.393    -1,153      +0.030  22,879    --   
 r07  f3cb28b   detailed placement  -1.506    -87.5       --      --        --      2,327,995   r07_select_registers.rst
 r08  6af3ed0   detailed placement  -3.089    -604.6      --      4,120     --      2,308,908   r08_floorplan_congestion.rst
 r09  c73b08b   GDS, sign-off run   -11.092   -5,194      -0.126  22,879    77,667  2,468,151   r09_first_routed_database.rst
-r10  aa88d86   GDS, sign-off run   @R10@
+r10  aa88d86   GDS, sign-off run   -10.769   -3,686      -0.271  6,946     88,928  2,485,910   r10_frozen_rtl_routed.rst
 r11  bc5f8b9   global route        -2.933    -539.9      +0.006  18,512    --      2,604,775   r11_placement_density.rst
 r12  37dd5bf   global route        -2.767    -329.7      +0.036  24,652    --      2,576,688   r12_long_wire_repeaters.rst
 ===  ========  ==================  ========  ==========  ======  ========  ======  ==========  =====================================

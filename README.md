@@ -9,68 +9,87 @@ another: MMSE beamforming, hard decisions, cancellation from the stored
 window, and a downdate and correction of the inverse before the next user.
 It is delivered flat, with ten SRAMs, scan and clock gating.
 
-![placed layout](runs/r06_placed.png)
+![placed layout](runs/r10_placed.png)
 
-The block is not signed off. The RTL passes every bench run and every
-function check of the sign-off command, and fits its size ceiling. The flow
-reaches a routed database and a GDS (run r09, on an earlier RTL), which the
-sign-off command judged whole: timing and routing are open (see Status).
+The block is not signed off. The RTL is frozen (see RTL freeze) and passes
+every bench run and every function check of the sign-off command. The flow
+takes it to a routed database and a GDS (run r10), which the sign-off
+command judged whole. Routing congestion leaves the detailed routing with
+router markers, and timing, routing, DRC and LVS are open (see Status).
 
 ## Targets
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | signoff bench, commit c73b08b |
-| first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | signoff bench, commit c73b08b |
-| last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, commit c73b08b |
-| synthesized size | 1.5 times the planned 62,000 cells at most | 91,442 logic cells (passes) | signoff size, commit f3cb28b |
-| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.506 ns, TNS -87.5 ns (open) | r07, commit f3cb28b |
-| main clock, slow corner, after the clock tree | no negative slack at sign-off | -3.393 ns, TNS -1,153 ns, hold +0.030 ns | r06 |
-| global route overflow | none | 22,879 (r06); 4,120 with the reworked floorplan, before the clock tree | r06; r08, commit fdda0d1 |
-| detailed routing | no router marker | 77,667 markers after two iterations | r09 |
-| sign-off timing of the routed database | no negative slack | setup -11.092 ns (slow), hold -0.126 ns (fast), recovery -1.676 ns | r09, RTL of commit c73b08b |
-| utilization at the outline | 52% | 52.0% at floorplan, 59.3% placed | r06 |
-| band density after placement | about 60% at most | T 56.7, M 50.5, S 17.3, spine 41.4% | r06 |
+| update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | signoff bench, commit 49b123c |
+| first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | signoff bench, commit 49b123c |
+| last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, commit 49b123c |
+| synthesized size | 1.5 times the planned 62,000 cells at most | 91,442 logic cells, buffers and ties aside (passes) | signoff size, r10 |
+| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.755 ns, TNS -114.7 ns (open); best -1.458 ns in run r11 | r10; r11 |
+| main clock, slow corner, after the clock tree | no negative slack at sign-off | -1.915 ns, TNS -330.2 ns, hold +0.025 ns, recovery met | r10 |
+| global route overflow | none | 6,946 | r10 |
+| detailed routing | no router marker | 88,928 markers after two iterations; 35,351 rule violations and no open net in the final database | r10 |
+| sign-off timing of the routed database | no negative slack | setup -10.769 ns (slow), -3.543 ns (typical); hold -0.271 ns (fast); recovery met | r10 |
+| utilization at the outline | 52% | 52.0% at floorplan, 59.6% placed | r10 |
+| band density after placement | about 60% at most | T 57.2, M 51.5, S 19.6, spine 40.7% | r10 |
+| SRAM clock lead over the registers' mean | at least 0.90 ns (specification, Memories) | 0.89 to 1.25 ns after the tree | r10 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors cannot reach a port (specification, Verification) | signoff mutants, commit 49b123c |
-| coverage | 90% of lines and branches | passed | signoff coverage, commit 849bf2c |
-| gate-level bench on the synthesized netlist | every run from every start | passed | signoff gatesim, r06 |
-| gate-level bench, equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed | signoff, r09 |
-| static IR drop | 3% per rail | 0.356% (4.277 mV), power 122.5 mW | signoff ir, r09 |
-| scan shift through every chain | every bit of all nine chains | passed on the final netlist | make scan-sim, r09 |
-| clock nets, reserved tracks, padding reports | from the routed database | clock layers fail (1,571, mostly short Metal3 and Metal2 detours of tree nets, and the root net on TopMetal1), reserved tracks fail (85 jogs), padding passes | make rule-reports, r09 |
+| coverage | 90% of lines and branches | passed | signoff coverage, commit 49b123c |
+| gate-level bench on the synthesized and final netlists | every run from every start | passed | signoff gatesim, r10 |
+| equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed; the rtl check fails (see Status) | signoff, r10 |
+| static IR drop | 3% per rail | 0.265% on VDD (3.18 mV), 0.320% on VSS (3.84 mV); power 125.7 mW | signoff ir, r10 |
+| scan shift through every chain | every bit of all nine chains | passed on the final netlist | make scan-sim, r10 |
+| clock nets, reserved tracks, padding reports | from the routed database | clock layers fail (1,552, mostly short Metal3 and Metal2 jogs among the router markers), reserved tracks fail (54 jogs), padding passes | make rule-reports, r10 |
+
+## RTL freeze
+
+The RTL is frozen at commit 2691483. Its synthesis (run r10) has 91,504
+logic cells of 1,270,704 um2 and ten SRAMs of 761,040 um2, so the starting
+utilization of 52% gives a core of 2421.12 by 1614.06 um and a die of
+2451.84 by 1644.30 um. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Status
 
 Closed: the specification, the bit-exact reference model with its accuracy
-tests, the full RTL (two lanes, 91,442 synthesized cells), the
-self-checking testbench with eleven runs, constraints for the `func` and
-`shift` modes, and the flow through synthesis, floorplan, power grid, yield
-rules, scan insertion, placement, the clock tree, global and detailed
-routing, fill, the final views and the GDS, and `make signoff`.
-The project's own checks (scan shift simulation through all nine chains,
-the four-state check of control outputs after reset, and the three rule
-reports) run and fail on their bad inputs.
+tests, the full RTL (two lanes), the self-checking testbench with eleven
+runs, constraints for the `func` and `shift` modes, and the flow through
+synthesis, floorplan, power grid, yield rules, scan insertion, placement,
+the clock tree, global and detailed routing, fill, the final views and the
+GDS, and `make signoff`. The project's own checks (scan shift simulation
+through all nine chains, the four-state check of control outputs after
+reset, and the three rule reports) run and fail on their bad inputs.
 
 Open:
 
-- Timing. After placement (run r07) the term store's read context to the
-  lanes' b operand sum misses by 1.51 ns and the pass start to the lanes'
-  SRAM read enables by 1.48 ns, both over long wires; the beamformer by
-  0.95 ns. The update loop has no spare cycle for another register
+- Routing congestion (D8). The global route of run r10 overflows by 6,946:
+  capture's read-data select and write-data drivers sit at the spine edge
+  of band M's western strip, about 700 um from their SRAM pins, and their
+  wires crowd the west end of the SRAM columns. The weights cross rows 3
+  and 4 on TopMetal1, and the product trees of the beamformer and lane 1
+  crowd band M above row 2 and band T below `u_inv_x1`. A lower placement
+  density (run r11) and repeaters on long wires (run r12) made it worse.
+- Detailed routing is stopped after two iterations while global routing
+  overflows (88,928 markers in run r10), and antennas are not repaired
+  (640 nets). LVS finds 3,226 shorts, and the DRC deck had not finished at
+  the time of writing. Every layout figure of run r10 rests on that routing.
+- Timing. After placement the lanes' operand sums miss by 1.76 ns (run
+  r10). Timing repair reaches -0.99 ns before legalization, and
+  legalization, which moves some cells by up to 110 um, costs the rest
+  (runs r10, r12). The update loop has no spare cycle for another register
   (specification, Schedule).
-- Routing congestion over and beside the western SRAM column (run r06,
-  22,879 overflow, D8). Fencing capture's buffer logic with its SRAM slices
-  and lowering the Metal2 and Metal3 adjustments leaves 4,120 (run r08);
-  the rest comes from band M's logic drawn west of its SRAM rows.
-- The first routed database (run r09, RTL of commit c73b08b, bounded
-  detailed routing) has 77,667 router markers and 607 antenna nets; tree
-  nets detour on Metal3 and Metal2, the clock root net reached TopMetal1,
-  and some Metal5 jogs cross reserved tracks. Its GDS and sign-off report exist; DRC, LVS and IR are in
-  `signoff/pending` with their state.
-- The SRAM clock pins lead their registers by 0.85 ns, short of the
-  0.90 ns that the specification derives; hold repair covers the rest.
+- The latest SRAM clock pin leads the registers' mean by 0.89 ns, 0.01 ns
+  short of the 0.90 ns that the specification derives. The SRAM clock
+  branches run up to 865 um to their SRAMs, and six read registers of
+  `u_inv_y1` on such a branch see 357 ps of clock slew at the typical
+  corner, against 150 ps.
+- The sign-off command's rtl check fails on the layout of the frozen RTL:
+  122 registers differ from the final netlist and 1,760 more are not
+  matched, around registers that synthesis re-encoded (the lanes' phase and
+  slot registers, the engine's `apply`). The gate-level bench and the
+  equivalence of the final netlist with the synthesized one pass. The cause
+  is not yet found.
 - Each open sign-off item is listed in `signoff/pending` with its figure.
-  RTL freeze is not declared: the RTL still changes for timing.
 - A strong user whose descriptor channel is wrong by 5% places a null on
   itself, because its own signal is in the covariance that forms its
   weights; the following users are still served (specification, Accuracy).
@@ -115,7 +134,13 @@ input (`make rule-reports`, `rule-reports-fails`), the four-state check on
 the RTL and the synthesized netlist (`make xsim`), and the scan shift
 simulation through every chain with its bad input (`make scan-sim`,
 `scan-sim-fails`, 10 to 15 minutes). A whole run takes hours.
-`DROUTE_END_ITER` bounds the detailed router's iterations.
+While global routing overflows, detailed routing stops after two iterations
+(`DROUTE_END_ITER`, default 1) and repairs no antennas (`ANTENNA_ROUNDS`,
+default 0); both can be raised from the command line. Stage figures in
+`runs/` name the thread count (`NUM_CORES`) of their run, since results
+repeat exactly only at a fixed one.
 
-Other targets: `make early`, `make check-floorplan`, `make engine-unit`,
-`make power-sources`.
+`make views` writes the hand-off LEF, a Liberty timing model for each
+corner and the SDC of both modes from the final database, beside its GDS,
+netlist and SPEF. Other targets: `make early`, `make check-floorplan`,
+`make engine-unit`, `make power-sources`, `make congestion-map`.

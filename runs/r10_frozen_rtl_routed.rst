@@ -28,7 +28,8 @@ logic              91,504    1,270,704
 SRAMs              10        761,040
 =================  ========  ============
 
-At 52% the core is 2421.12 by 1614.06 um and the die 2451.84 by
+The RTL is frozen with this run, and its outline follows from this
+synthesis: at 52% the core is 2421.12 by 1614.06 um and the die 2451.84 by
 1644.30 um::
 
    [INFO IFP-0102] Core area:                      3907832.947 um^2

@@ -14,7 +14,8 @@ It is delivered flat, with ten SRAMs, scan and clock gating.
 The block is not signed off. The RTL is frozen (see RTL freeze) and passes
 every bench run and every function check of the sign-off command. The flow
 takes it to a routed database and a GDS (run r10), which the sign-off
-command judged whole. Routing congestion leaves the detailed routing with
+command judged in every check, DRC still running at the time of writing.
+Routing congestion leaves the detailed routing with
 router markers, and timing, routing, DRC and LVS are open (see Status).
 
 ## Targets

@@ -243,10 +243,13 @@ The rtl check had failed on run r09 too, and that failure was put down to
 the RTL changes since that layout. This layout is of the frozen RTL, so
 that explanation does not hold. The check finds no partner for 159
 registers of the RTL and 100 of the netlist, among them the lanes'
-``phase`` and slot registers and the engine's ``apply``, which synthesis
-re-encoded, and the registers that differ are in their fan-out. The
-gate-level bench passes on the same final netlist and equiv passes between
-it and the synthesized netlist, but neither proves the netlist equal to the
+``phase`` and slot registers and the engine's ``apply``, and the registers
+that differ are in their fan-out. Run on the synthesized netlist alone (a
+copy of the configuration with the synthesis database as the layout), the
+check gives 1,876 registers that differ; a synthesis with ``SYNTH_ARGS =
+-nofsm`` gives the same figure, so FSM re-encoding is not the cause. The
+gate-level bench passes on the final netlist and equiv passes between it
+and the synthesized netlist, but neither proves the netlist equal to the
 RTL. The cause is not yet found.
 
 Project checks:

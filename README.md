@@ -86,10 +86,12 @@ Open:
   corner, against 150 ps.
 - The sign-off command's rtl check fails on the layout of the frozen RTL:
   122 registers differ from the final netlist and 1,760 more are not
-  matched, around registers that synthesis re-encoded (the lanes' phase and
-  slot registers, the engine's `apply`). The gate-level bench and the
-  equivalence of the final netlist with the synthesized one pass. The cause
-  is not yet found.
+  matched, in the fan-out of registers that it pairs with none (the lanes'
+  phase and slot registers, the engine's `apply`). It fails the same way on
+  the synthesized netlist, also with Yosys's FSM extraction switched off,
+  so the difference arises in synthesis or in how the RTL is read. The
+  gate-level bench and the equivalence of the final netlist with the
+  synthesized one pass. The cause is not yet found.
 - Each open sign-off item is listed in `signoff/pending` with its figure.
 - A strong user whose descriptor channel is wrong by 5% places a null on
   itself, because its own signal is in the covariance that forms its

@@ -201,7 +201,12 @@ beside them (``make rule-reports``, ``rule-reports-fails``, ``scan-sim``,
    not applicable: frozen, rebuilt, levels, faults; not run: drc, lvs
 
 The one failure is the pending row of the parasitics check, which now
-passes, and the row is removed.
+passes, and the row is removed. The same checks run again with the updated
+pending list (21 minutes)::
+
+   SIGNOFF PARTIAL imbabura_sic (not signed off): 21 passed; open: rtl, routing,
+   antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt,
+   levels, faults; not run: drc, lvs
 
 ======================  ========================================================
 check                   result

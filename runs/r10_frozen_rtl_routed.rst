@@ -252,7 +252,10 @@ registers of the RTL and 100 of the netlist, among them the lanes'
 that differ are in their fan-out. Run on the synthesized netlist alone (a
 copy of the configuration with the synthesis database as the layout), the
 check gives 1,876 registers that differ; a synthesis with ``SYNTH_ARGS =
--nofsm`` gives the same figure, so FSM re-encoding is not the cause. The
+-nofsm`` gives the same figure, so FSM re-encoding is not the cause. One
+clue is in the synthesized netlist: each lane has flops ``phase[1]`` and
+``phase[2]``, and ``phase[2]`` is loaded from ``phase_next[0]``, where the
+RTL's ``phase`` has bits 1 and 0, so the check can pair neither. The
 gate-level bench passes on the final netlist and equiv passes between it
 and the synthesized netlist, but neither proves the netlist equal to the
 RTL. The cause is not yet found.

@@ -241,7 +241,8 @@ rtl                     fails: 122 registers differ, 1,760 more and
                         ``reg_rdata[24]`` and the engine's SRAM address pins
                         are not matched
 lvs                     3,226 shorts; the other ten items pass
-drc                     @DRC@
+drc                     not finished: after 80 minutes two of its eight
+                        parts were still running
 ======================  ========================================================
 
 The rtl check had failed on run r09 too, and that failure was put down to

@@ -1,5 +1,5 @@
 r10: the frozen RTL, placed, routed and judged by sign-off
-=========================================================
+==========================================================
 
 The RTL of commit 2691483 (the frozen RTL) through every stage on the
 floorplan of run r08, with ``NUM_CORES=8``: ``make grt`` from synthesis on

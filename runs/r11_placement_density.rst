@@ -24,18 +24,18 @@ target of 0.45 applied to bands M and S only::
 Results
 -------
 
-======================================  ==============  ==============
-figure                                  r10             r11
-======================================  ==============  ==============
-WNS / TNS after placement (ns)          -1.755 / -114.7 -1.458 / -50.9
-WNS after the tree's setup repair       -1.552          -1.135
-WNS / TNS at the end of the tree stage  -1.915 / -330.2 -2.933 / -539.9
-hold buffers                            712             1,290
-global-route overflow                   6,946           18,512
-  Metal2 / Metal3                       1,011 / 776     1,739 / 2,737
-  Metal4 / Metal5                       2,761 / 1,762   6,773 / 5,637
-  TopMetal1                             636             1,626
-======================================  ==============  ==============
+======================================  ================  ================
+figure                                  r10               r11
+======================================  ================  ================
+WNS / TNS after placement (ns)          -1.755 / -114.7   -1.458 / -50.9
+WNS after the tree's setup repair       -1.552            -1.135
+WNS / TNS at the end of the tree stage  -1.915 / -330.2   -2.933 / -539.9
+hold buffers                            712               1,290
+global-route overflow                   6,946             18,512
+on Metal2 / Metal3                      1,011 / 776       1,739 / 2,737
+on Metal4 / Metal5                      2,761 / 1,762     6,773 / 5,637
+on TopMetal1                            636               1,626
+======================================  ================  ================
 
 The beamformer now fills band M from end to end, and the vertical
 overflow of its product trees in band M fell from 1,693 to 144. Its wires

@@ -16,17 +16,17 @@ to its flow:
 Results
 -------
 
-======================================  ==============  ==============
-figure                                  r10             r12
-======================================  ==============  ==============
-repeaters on long wires, placement      42 in 43 nets   4,762 in 2,936
-WNS after setup repair, placement       -0.989          -0.460
-WNS / TNS at the end of placement       -1.755 / -114.7 -1.527 / -44.0
-WNS after the tree's setup repair       -1.552          -1.213
-WNS / TNS at the end of the tree stage  -1.915 / -330.2 -2.767 / -329.7
-global-route overflow                   6,946           24,652
-WNS / hold at global route              (ideal clocks)  -3.598 / -0.555
-======================================  ==============  ==============
+======================================  ================  ================
+figure                                  r10               r12
+======================================  ================  ================
+repeaters on long wires, placement      42 in 43 nets     4,762 in 2,936
+WNS after setup repair, placement       -0.989            -0.460
+WNS / TNS at the end of placement       -1.755 / -114.7   -1.527 / -44.0
+WNS after the tree's setup repair       -1.552            -1.213
+WNS / TNS at the end of the tree stage  -1.915 / -330.2   -2.767 / -329.7
+global-route overflow                   6,946             24,652
+WNS / hold at global route              (ideal clocks)    -3.598 / -0.555
+======================================  ================  ================
 
 The placer warns that 400 um is short for this kit::
 

@@ -190,7 +190,7 @@ Final stage and sign-off
 
 ``signoff run signoff/imbabura_sic.toml`` was run on the final database in
 three parts side by side, with their own output folders: every check but
-the decks (16 minutes), LVS (14 minutes) and DRC. The project's checks ran
+the decks (16 minutes), LVS (14 minutes) and DRC (122 minutes). The project's checks ran
 beside them (``make rule-reports``, ``rule-reports-fails``, ``scan-sim``,
 ``scan-sim-fails``).
 
@@ -241,8 +241,10 @@ rtl                     fails: 122 registers differ, 1,760 more and
                         ``reg_rdata[24]`` and the engine's SRAM address pins
                         are not matched
 lvs                     3,226 shorts; the other ten items pass
-drc                     not finished: after 80 minutes two of its eight
-                        parts were still running
+drc                     19,891 violations in 19 of 22 rules (122 minutes):
+                        Metal2 spacing 11,842, PWell width between NWell
+                        regions (NW.b1) 5,242, Metal4, Metal3 and Metal5
+                        spacing 1,107, 745 and 624; density not checked
 ======================  ========================================================
 
 The rtl check had failed on run r09 too, and that failure was put down to

@@ -14,7 +14,7 @@ It is delivered flat, with ten SRAMs, scan and clock gating.
 The block is not signed off. The RTL is frozen (see RTL freeze) and passes
 every bench run and every function check of the sign-off command. The flow
 takes it to a routed database and a GDS (run r10), which the sign-off
-command judged in every check, DRC still running at the time of writing.
+command judged in every check.
 Routing congestion leaves the detailed routing with
 router markers, and timing, routing, DRC and LVS are open (see Status).
 
@@ -40,6 +40,7 @@ router markers, and timing, routing, DRC and LVS are open (see Status).
 | equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed; the rtl check fails (see Status) | signoff, r10 |
 | static IR drop | 3% per rail | 0.265% on VDD (3.18 mV), 0.320% on VSS (3.84 mV); power 125.7 mW | signoff ir, r10 |
 | scan shift through every chain | every bit of all nine chains | passed on the final netlist | make scan-sim, r10 |
+| DRC and LVS of the GDS | no violation | DRC 19,891 in 19 rules, LVS 3,226 shorts | signoff drc, lvs, r10 |
 | clock nets, reserved tracks, padding reports | from the routed database | clock layers fail (1,552, mostly short Metal3 and Metal2 jogs among the router markers), reserved tracks fail (54 jogs), padding passes | make rule-reports, r10 |
 
 ## RTL freeze
@@ -72,8 +73,10 @@ Open:
   density (run r11) and repeaters on long wires (run r12) made it worse.
 - Detailed routing is stopped after two iterations while global routing
   overflows (88,928 markers in run r10), and antennas are not repaired
-  (640 nets). LVS finds 3,226 shorts, and the DRC deck had not finished at
-  the time of writing. Every layout figure of run r10 rests on that routing.
+  (640 nets). LVS finds 3,226 shorts and DRC 19,891 violations, most of
+  them Metal2 spacing among the routing violations; the 5,242 NW.b1
+  violations (PWell width between NWell regions) are not yet explained.
+  Every layout figure of run r10 rests on that routing.
 - Timing. After placement the lanes' operand sums miss by 1.76 ns (run
   r10). Timing repair reaches -0.99 ns before legalization, and
   legalization, which moves some cells by up to 110 um, costs the rest

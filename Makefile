@@ -25,7 +25,7 @@ define stage_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW)/synth.sum: $(RTL) flow/config.mk FORCE
+$(FLOW)/synth.sum: $(RTL) flow/config.mk flow/synth_keep.tcl FORCE
 	$(stage_sum)
 
 $(FLOW)/floorplan.sum: $(FLOW)/synth.sum flow/floorplan.tcl $(SETUP) $(SDC) FORCE

@@ -11,6 +11,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
+# Flip-flops are kept as the RTL has them, so that none is merged into another with the
+# same next state; the sign-off rtl check cannot pair merged registers.
+export SYNTH_CANONICALIZE_TCL = $(project)/flow/synth_keep.tcl
+
 # Booth recoding of the multipliers; setting the operations replaces the stock list, so
 # the stock Kogge-Stone carry map is named again.
 export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -56,12 +56,13 @@ close $report
 puts [exec cat build/flow/units.txt]
 
 # outline
-# The core holds the synthesized cells and memories at 52% and is 1.5 times as wide as tall.
+# The outline is the one fixed at RTL freeze: 2,031,744 um2 of synthesized cells and
+# memories at 52%, 1.5 times as wide as tall. Later synthesis settings move the
+# utilization, not the outline.
 set row_height 3.78
 set site_width 0.48
-set core_area [expr {($logic_area + $memory_area) / 0.52}]
-set core_width [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / 1.5 / $row_height) * $row_height}]
+set core_width 2421.12
+set core_height 1614.06
 
 # The core starts 15.12 um above the die's edge, a multiple of both the row height and
 # the reserved-track pitch, so rails and straps keep one phase against the reserved tracks.
@@ -71,7 +72,7 @@ set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$marg
 set die [list 0 0 [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
 initialize_floorplan -die_area $die -core_area $core -site CoreSite
 odb::dbDoubleProperty_create $block synthesized_area [expr {$logic_area + $memory_area}]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height [lindex $die 2] [lindex $die 3]]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f%%" $core_width $core_height [lindex $die 2] [lindex $die 3] [expr {100 * ($logic_area + $memory_area) / ($core_width * $core_height)}]]
 
 # tracks
 # The kit's own track script swaps the pitches; these follow the cells' grid.

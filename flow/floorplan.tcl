@@ -142,7 +142,10 @@ foreach inst [$block getInsts] {
 
 set band_width [expr {2 * $memory_width + $gap}]
 set rows_height [expr {2 * $small_height + 3 * $large_height}]
-set free_height [expr {$core_height - $rows_height - 4 * 1.68}]
+# Back-to-back memories stand 1.8 um apart, the NW.b1 spacing of wells on different nets,
+# because each macro's well reaches both its edges (run r10: 5,242 markers at 0.5 um).
+set well_gap 1.8
+set free_height [expr {$core_height - $rows_height - 2 * $well_gap - 4 * 1.68}]
 foreach {band patterns} $bands {
   set found {}
   foreach pattern $patterns {
@@ -177,9 +180,9 @@ proc snap_down {value step} {
 set top [lindex $core 3]
 set row_y(5) [snap_down [expr {$top - $small_height}] 1.68]
 set row_y(4) [snap_down [expr {$row_y(5) - $height_t - $small_height}] 1.68]
-set row_y(3) [snap_down [expr {$row_y(4) - $large_height}] 1.68]
+set row_y(3) [snap_down [expr {$row_y(4) - $large_height - $well_gap}] 1.68]
 set row_y(2) [snap_down [expr {$row_y(3) - $height_m - $large_height}] 1.68]
-set row_y(1) [snap_down [expr {$row_y(2) - $large_height}] 1.68]
+set row_y(1) [snap_down [expr {$row_y(2) - $large_height - $well_gap}] 1.68]
 if {$row_y(1) - [lindex $core 1] < 60.0} {
   error "band S is [expr {$row_y(1) - [lindex $core 1]}] um tall, less than 60 um"
 }

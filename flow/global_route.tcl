@@ -1,5 +1,8 @@
 source flow/setup.tcl
+# the constraints as after the tree, without the memories' ideal early latency
+set ::clock_tree_built 1
 open_stage cts
+set_propagated_clock [all_clocks]
 
 # routing resources
 # Metal2 is the cells' pin layer and fills first; its adjustment keeps room for pin

@@ -565,7 +565,7 @@ it. Each band is enforced as a placement fence of two boxes: the band
 itself and the strip of the spine west of its SRAM rows, since the bands
 alone cannot hold their units at the measured size. The spine keeps a fence
 of its own, sized for capture's input side and the descriptor store at 45%
-density (170 um wide at the count of run r14). This widening of the bands
+density (244 um wide at the count of run r08). This widening of the bands
 into the spine is also a change of the plan's floorplan.
 
 The SRAMs of rows 1 and 2, and of rows 3 and 4, stand back to back 2.18 um
@@ -589,11 +589,9 @@ Power grid and yield rules
 Metal1 rails (0.44 um) follow the rows. Metal4 stripes of 0.48 um at a
 30.72 um pitch tie every rail to the Metal5 straps, because one rail in four
 lies under a reserved Metal5 track and cannot take a via stack there.
-Metal5 straps of 1.0 um run in pairs at a 40.32 um pitch between the
-reserved tracks, and at a 20.16 um pitch over the SRAMs, where they cross
-the macros' upright Metal4 supply pins. Metal5 is the only layer that runs
-east to west across the SRAM rows, so the straps are kept as sparse as the
-static-drop limit allows. TopMetal1 straps of 6.0 um at a 100.8 um
+Metal5 straps of 1.0 um run at a 20.16 um pitch between the reserved
+tracks, and at a 10.08 um pitch over the SRAMs, where they cross the
+macros' upright Metal4 supply pins. TopMetal1 straps of 6.0 um at a 100.8 um
 pitch are the block's supply pins.
 
 Every fourth Metal5 track, counted from the die's lower edge on the 0.42 um

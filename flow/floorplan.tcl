@@ -283,7 +283,8 @@ foreach inst [$block getInsts] {
 # Each band's units are fenced to the band and to the strip west of its memory rows,
 # up to the spine; capture and the descriptor store are fenced to the spine, with every
 # cell that belongs to no band. No fence covers the gaps between memories, which carry
-# the wiring between bands and the clock trunk. The spine holds its cells at 45%.
+# the wiring between bands and the clock trunk. The spine holds its cells at 45%, plus
+# the halos' area, which global placement charges to every fence.
 set spine_cells {}
 set spine_area 0.0
 set banded $port_band
@@ -300,7 +301,7 @@ foreach inst [$block getInsts] {
     set spine_area [expr {$spine_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
   }
 }
-set spine_east [expr {round(([lindex $core 0] + $spine_area / 0.45 / $core_height) / $site_width) * $site_width}]
+set spine_east [expr {round(([lindex $core 0] + ($spine_area / 0.45 + $halo_area) / $core_height) / $site_width) * $site_width}]
 set bottom(T) [expr {$row_y(4) + $small_height}]
 set ceiling(T) $row_y(5)
 set bottom(M) [expr {$row_y(2) + $large_height}]

@@ -1,16 +1,6 @@
 source flow/setup.tcl
 open_stage scan
 
-# Global placement charges every fence with the area of every blockage in the core, so
-# the halos would leave the small fences no room. They are lifted while it runs.
-set block [ord::get_db_block]
-set halos {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend halos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  odb::dbBlockage_destroy $blockage
-}
-
 # initial placement
 # The initial placement ignores the fences, and a cell left deep inside another fence
 # feels no density force there and never leaves. Each cell outside its fence moves to
@@ -51,13 +41,9 @@ puts "$moved cells moved into their fences"
 # global placement
 # Detailed placement applies the padding of the yield rules; the density here leaves
 # room for it. Timing-driven placement is left off, because its trial buffering stops
-# with RSZ-2008 in the fences, and timing is repaired after placement. Routability-driven
-# placement settles once the halos are lifted and the spine is no wider than its cells
-# need.
-global_placement -skip_initial_place -density 0.60 -routability_driven
-foreach halo $halos {
-  odb::dbBlockage_create $block {*}$halo
-}
+# with RSZ-2008 in the fences, and so is routability-driven placement, whose inflation
+# overfills the spine and never settles there; timing is repaired after placement.
+global_placement -skip_initial_place -density 0.60
 
 # The fences have served global placement. Legalization inside fences crashes in its
 # padding check (signal 11 in dpl::PlacementDRC::checkPadding), so they are removed and

@@ -23,4 +23,9 @@ r09  c73b08b   GDS, sign-off run   -11.092   -5,194      -0.126  22,879    77,66
 r10  aa88d86   GDS, sign-off run   -10.769   -3,686      -0.271  6,946     88,928  2,485,910   r10_frozen_rtl_routed.rst
 r11  bc5f8b9   global route        -2.933    -539.9      +0.006  18,512    --      2,604,775   r11_placement_density.rst
 r12  37dd5bf   global route        -2.767    -329.7      +0.036  24,652    --      2,576,688   r12_long_wire_repeaters.rst
+r13  89489de   GDS, make signoff   -10.769   -3,686      -0.271  6,946     88,928  2,485,910   r13_release_run.rst
+r14  738b6a1   global route        -3.354    -685.7      +0.014  20,954    --      --          r14_placement_and_grid_trials.rst
+r15  4b5c85e   global route        -2.258    -320.2      +0.033  7,426     --      --          r14_placement_and_grid_trials.rst
+r16  4b5c85e   global route        -2.585    -469.4      +0.016  13,270    --      --          r14_placement_and_grid_trials.rst
+r17  4b5c85e   global route        -4.369    -804.3      +0.011  14,568    --      --          r14_placement_and_grid_trials.rst
 ===  ========  ==================  ========  ==========  ======  ========  ======  ==========  =====================================

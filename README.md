@@ -13,8 +13,9 @@ It is delivered flat, with ten SRAMs, scan and clock gating.
 
 The block is not signed off. The RTL is frozen (see RTL freeze) and passes
 every bench run and every function check of the sign-off command. The flow
-takes it to a routed database and a GDS (run r10), which the sign-off
-command judged in every check.
+takes it to a routed database and a GDS (run r10), and one `make signoff`
+from a clean checkout (run r13, commit 89489de) rebuilt that result and ran
+every check and the project's own scripts in 4 h 4 min.
 Routing congestion leaves the detailed routing with
 router markers, and timing, routing, DRC and LVS are open (see Status).
 
@@ -41,6 +42,7 @@ router markers, and timing, routing, DRC and LVS are open (see Status).
 | static IR drop | 3% per rail | 0.265% on VDD (3.18 mV), 0.320% on VSS (3.84 mV); power 125.7 mW | signoff ir, r10 |
 | scan shift through every chain | every bit of all nine chains | passed on the final netlist | make scan-sim, r10 |
 | DRC and LVS of the GDS | no violation | DRC 19,891 in 19 rules, LVS 3,226 shorts | signoff drc, lvs, r10 |
+| `make signoff` from a clean checkout | a routed GDS and a complete report | SIGNOFF OPEN, 21 passed, every miss in `signoff/pending` | r13 |
 | clock nets, reserved tracks, padding reports | from the routed database | clock layers fail (1,552, mostly short Metal3 and Metal2 jogs among the router markers), reserved tracks fail (54 jogs), padding passes | make rule-reports, r10 |
 
 ## RTL freeze
@@ -50,6 +52,11 @@ logic cells of 1,270,704 um2 and ten SRAMs of 761,040 um2, so the starting
 utilization of 52% gives a core of 2421.12 by 1614.06 um and a die of
 2451.84 by 1644.30 um. Later RTL changes need a reason from a report, a
 review or a failing test.
+
+Since then synthesis keeps every flip-flop of the RTL, so that the sign-off
+rtl check can pair each register (run r14 record). The netlist grows to
+92,069 logic cells of 1,275,735 um2, and the floorplan keeps the frozen
+outline, now at 52.1% starting utilization.
 
 ## Status
 
@@ -70,12 +77,17 @@ Open:
   wires crowd the west end of the SRAM columns. The weights cross rows 3
   and 4 on TopMetal1, and the product trees of the beamformer and lane 1
   crowd band M above row 2 and band T below `u_inv_x1`. A lower placement
-  density (run r11) and repeaters on long wires (run r12) made it worse.
+  density (run r11), repeaters on long wires (run r12), sparser Metal5
+  straps, routability-driven placement and halos lifted during global
+  placement (runs r14 to r17, 7,426 to 20,954) all made it worse after the
+  tree, so the flow keeps run r10's placement and grid.
 - Detailed routing is stopped after two iterations while global routing
   overflows (88,928 markers in run r10), and antennas are not repaired
   (640 nets). LVS finds 3,226 shorts and DRC 19,891 violations, most of
-  them Metal2 spacing among the routing violations; the 5,242 NW.b1
-  violations (PWell width between NWell regions) are not yet explained.
+  them Metal2 spacing among the routing violations. The 5,242 NW.b1
+  violations (PWell between n-wells of different nets) lie at the 0.5 um
+  seams between back-to-back SRAM rows. The rows now stand 2.18 um apart,
+  which no DRC run has checked yet.
   Every layout figure of run r10 rests on that routing.
 - Timing. After placement the lanes' operand sums miss by 1.76 ns (run
   r10). Timing repair reaches -0.99 ns before legalization, and
@@ -86,15 +98,15 @@ Open:
   short of the 0.90 ns that the specification derives. The SRAM clock
   branches run up to 865 um to their SRAMs, and six read registers of
   `u_inv_y1` on such a branch see 357 ps of clock slew at the typical
-  corner, against 150 ps.
-- The sign-off command's rtl check fails on the layout of the frozen RTL:
-  122 registers differ from the final netlist and 1,760 more are not
-  matched, in the fan-out of registers that it pairs with none (the lanes'
-  phase and slot registers, the engine's `apply`). It fails the same way on
-  the synthesized netlist, also with Yosys's FSM extraction switched off,
-  so the difference arises in synthesis or in how the RTL is read. The
-  gate-level bench and the equivalence of the final netlist with the
-  synthesized one pass. The cause is not yet found.
+  corner, against 150 ps. A buffer of its own beside the tree buffer
+  (tried on run r14's placement) moved 0.42 ns of slew onto the clock pin
+  of `u_buf_b2` instead, and was not kept.
+- The sign-off command's rtl check fails on the layout of runs r10 and r13
+  (1,882 registers). Synthesis had merged flip-flops with equal next
+  states, such as the lanes' control copies and `read_hold[24]` into bit
+  23, and the check finds no partner for them. Synthesis now keeps every
+  flip-flop (`flow/synth_keep.tcl`), and the check passes on that
+  synthesized netlist, which has not yet been taken to a routed database.
 - Each open sign-off item is listed in `signoff/pending` with its figure.
 - A strong user whose descriptor channel is wrong by 5% places a null on
   itself, because its own signal is in the covariance that forms its

@@ -20,11 +20,14 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # reserved Metal5 track and can't take a via stack there. Narrow Metal4 stripes tie every
 # rail to the Metal5 straps instead. Metal5 straps are 1.0 um wide and centred between two
 # reserved tracks: the core starts on a reserved track and the offset is to the strap's
-# centre, so 0.84 um keeps them 0.24 um clear of a wire on either track.
+# centre, so 0.84 um keeps them 0.24 um clear of a wire on either track. A pair of straps
+# every 40.32 um leaves Metal5, the only layer that runs across the memory rows, for the
+# horizontal wiring at the strip west of them; the static drop was 0.3% at half this
+# pitch (run r10).
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 0.48 -pitch 30.72 -spacing 14.88 -offset 7.68
-add_pdn_stripe -grid core -layer Metal5 -width 1.0 -pitch 20.16 -spacing 9.08 -offset 0.84
+add_pdn_stripe -grid core -layer Metal5 -width 1.0 -pitch 40.32 -spacing 19.16 -offset 0.84
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 100.8 -spacing 44.4 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
@@ -35,7 +38,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # the pins, VDDARRAY! over the array), so Metal5 straps cross them twice as densely as
 # in the core, on the same phase against the reserved tracks.
 define_pdn_grid -macro -name memories -cells $memories -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid memories -layer Metal5 -width 1.0 -pitch 10.08 -spacing 4.04 -offset 0.84
+add_pdn_stripe -grid memories -layer Metal5 -width 1.0 -pitch 20.16 -spacing 9.08 -offset 0.84
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 

@@ -589,9 +589,10 @@ Power grid and yield rules
 Metal1 rails (0.44 um) follow the rows. Metal4 stripes of 0.48 um at a
 30.72 um pitch tie every rail to the Metal5 straps, because one rail in four
 lies under a reserved Metal5 track and cannot take a via stack there.
-Metal5 straps of 1.0 um run at a 20.16 um pitch between the reserved
-tracks, and at a 10.08 um pitch over the SRAMs, where they cross the
-macros' upright Metal4 supply pins. TopMetal1 straps of 6.0 um at a 100.8 um
+Metal5 straps of 1.0 um run in pairs at a 40.32 um pitch between the
+reserved tracks, and at a 20.16 um pitch over the SRAMs, where they cross
+the macros' upright Metal4 supply pins. Metal5 is the only layer that runs
+east to west across the SRAM rows, so the straps are kept sparse. TopMetal1 straps of 6.0 um at a 100.8 um
 pitch are the block's supply pins.
 
 Every fourth Metal5 track, counted from the die's lower edge on the 0.42 um

@@ -62,6 +62,15 @@ therefore taken out again (commit 0bf0991). Runs r16 and r17 were not
 analysed further, so why each of their changes raised the overflow is not
 known.
 
+Run r18 (``make grt NUM_CORES=8`` on commit 0bf0991) has run r15's
+placement and tree exactly, -2.021 ns and -2.258 ns, and run r10's Metal5
+straps. Its overflow is 10,312 against run r15's 7,426, so the sparser
+straps alone take 28% off on one placement, and they went back into the
+flow (commit after 0bf0991). The static drop at that pitch has not been
+measured. Against run r10 (6,946) the synthesis that keeps every flip-flop
+and the row gap raise the overflow to 10,312, and the placement WNS from
+-1.755 to -2.021 ns. Which of the two does it was not separated.
+
 A buffer of its own for each SRAM clock pin, beside the tree buffer that
 feeds it, was tried on run r14's placement (``sg13g2_buf_16``, window 1.2
 to 1.5 ns ahead of the registers' mean). It gave leads of 0.90 to 1.09 ns,

@@ -28,4 +28,5 @@ r14  738b6a1   global route        -3.354    -685.7      +0.014  20,954    --   
 r15  4b5c85e   global route        -2.258    -320.2      +0.033  7,426     --      --          r14_placement_and_grid_trials.rst
 r16  4b5c85e   global route        -2.585    -469.4      +0.016  13,270    --      --          r14_placement_and_grid_trials.rst
 r17  4b5c85e   global route        -4.369    -804.3      +0.011  14,568    --      --          r14_placement_and_grid_trials.rst
+r18  0bf0991   global route        -2.258    -320.2      +0.033  10,312    --      --          r14_placement_and_grid_trials.rst
 ===  ========  ==================  ========  ==========  ======  ========  ======  ==========  =====================================

@@ -79,8 +79,11 @@ Open:
   crowd band M above row 2 and band T below `u_inv_x1`. A lower placement
   density (run r11), repeaters on long wires (run r12), sparser Metal5
   straps, routability-driven placement and halos lifted during global
-  placement (runs r14 to r17, 7,426 to 20,954) all made it worse after the
-  tree, so the flow keeps run r10's placement and grid.
+  placement (runs r14 to r17, 7,426 to 20,954) made it worse after the
+  tree, so the flow keeps run r10's placement. On one placement the
+  sparser Metal5 straps take the overflow from 10,312 to 7,426 (runs r18
+  and r15), and they stay. The synthesis that keeps every flip-flop and the
+  wider row gap raised it from 6,946 to 10,312 (run r18).
 - Detailed routing is stopped after two iterations while global routing
   overflows (88,928 markers in run r10), and antennas are not repaired
   (640 nets). LVS finds 3,226 shorts and DRC 19,891 violations, most of

@@ -66,7 +66,7 @@ Run r18 (``make grt NUM_CORES=8`` on commit 0bf0991) has run r15's
 placement and tree exactly, -2.021 ns and -2.258 ns, and run r10's Metal5
 straps. Its overflow is 10,312 against run r15's 7,426, so the sparser
 straps alone take 28% off on one placement, and they went back into the
-flow (commit after 0bf0991). The static drop at that pitch has not been
+flow (commit c83cbff). The static drop at that pitch has not been
 measured. Against run r10 (6,946) the synthesis that keeps every flip-flop
 and the row gap raise the overflow to 10,312, and the placement WNS from
 -1.755 to -2.021 ns. Which of the two does it was not separated.
@@ -95,4 +95,5 @@ Changes that stay
   where the n-wells of two macros, which reach both macro edges, are taken
   as different nets. This has not yet been through DRC.
 
-None of these three has been taken to a routed database yet.
+None of these three, nor the sparser straps, has been taken to a routed
+database yet.

@@ -252,6 +252,11 @@ The lanes' operand sums are formed in blocks whose upper parts are summed
 for both carries in, and the leading zeros of ``|den|`` are found in
 halving steps. None of this adds a cycle to a pass.
 
+``CTRL.ENABLE`` gates the engine in every cycle, and the register port that
+holds it lies in band S. The engine's controller, each lane, the accumulator
+and the term unit therefore keep copies of it, which load with the register
+port's flop and hold the same value in every cycle.
+
 Beamformer, canceller and sequencer
 -----------------------------------
 
@@ -620,7 +625,7 @@ The testbench drives the ports only, and every symbol is compared with the
 reference model's output for the same case file. The case files in
 ``tests/cases`` are written by ``model/gen_cases.py``. The sign-off
 command's mutant check runs the bench against faults that it places in the
-synthesized logic. Three of its faults leave every port unchanged in any
+synthesized logic. Four of its faults leave every port unchanged in any
 use that the interface allows, so no stimulus can catch them:
 
 =========================================  ==================================================
@@ -643,4 +648,9 @@ buffer A enabled in every cycle            Writes, addresses and data keep their
                                            40 ns spans two ``clk_reg`` edges, and the holding
                                            registers it could disturb are reloaded with the
                                            next request.
+a lane's copy of ``CTRL.ENABLE`` without   The copy differs from the register only between a
+its reset (``engine_lane``)                reset and the next write of ``CTRL``. In that time
+                                           the engine's own copy is 0, so no pass starts, and
+                                           the lane's other control flops are reset, so the
+                                           lane issues no operation and writes no bank.
 =========================================  ==================================================

@@ -2,7 +2,8 @@ module engine_accumulator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_enable,
-  input  logic               enable,
+  input  logic               enable_load,
+  input  logic               enable_value,
   input  logic               go,
   input  logic [7:0][31:0]   v,
 
@@ -49,6 +50,20 @@ module engine_accumulator (
   output logic signed [35:0] early_q_re,
   output logic signed [35:0] early_q_im
 );
+
+  // own copy of CTRL.ENABLE
+  // It is loaded together with the register port's flop and equals it in every cycle. The
+  // copy keeps the enable's fan-out inside this unit, across the block from the register port.
+  logic enable;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else if (enable_load) begin
+      enable <= enable_value;
+    end
+  end
 
   // accumulators, each row as a sum row and a carry into each of its upper three blocks of 13
   // bits; a finalized row keeps q_r in the sum row with no carries until the next pass adds to it

@@ -3,7 +3,8 @@ module engine_lane #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               enable,
+  input  logic               enable_load,
+  input  logic               enable_value,
   input  logic               go,
   input  logic               first,
   input  logic               apply,
@@ -31,6 +32,20 @@ module engine_lane #(
   output logic [51:0]        acc_im_carry,
   output logic [3:0]         acc_pending
 );
+
+  // own copy of CTRL.ENABLE
+  // It is loaded together with the register port's flop and equals it in every cycle. The
+  // copy keeps the enable's fan-out inside this unit, across the block from the register port.
+  logic enable;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else if (enable_load) begin
+      enable <= enable_value;
+    end
+  end
 
   localparam logic [1:0] PHASE_T = 2'd0;
   localparam logic [1:0] PHASE_A = 2'd1;

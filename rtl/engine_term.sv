@@ -1,7 +1,8 @@
 module engine_term (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               enable,
+  input  logic               enable_load,
+  input  logic               enable_value,
   input  logic [1:0]         load_sel,
 
   // den = s + den_initial, accumulated in the tree registers; complete while s_last is high,
@@ -53,6 +54,20 @@ module engine_term (
   output logic [18:0]        rs,
   output logic [6:0]         shy
 );
+
+  // own copy of CTRL.ENABLE
+  // It is loaded together with the register port's flop and equals it in every cycle. The
+  // copy keeps the enable's fan-out inside this unit, across the block from the register port.
+  logic enable;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else if (enable_load) begin
+      enable <= enable_value;
+    end
+  end
 
   localparam logic [1:0] KIND_BUILD = 2'd0;
   localparam logic [1:0] KIND_WEIGHTS = 2'd1;

@@ -32,6 +32,8 @@ module imbabura_sic (
 
   logic         core_rst_n;
   logic         enable;
+  logic         enable_load;
+  logic         enable_value;
   logic [1:0]   load_sel;
 
   logic         snap_overrun;
@@ -112,6 +114,8 @@ module imbabura_sic (
     .reg_rdata      (reg_rdata),
     .core_rst_n     (core_rst_n),
     .enable         (enable),
+    .enable_load    (enable_load),
+    .enable_value   (enable_value),
     .load_sel       (load_sel),
     .snap_overrun   (snap_overrun),
     .desc_partial   (desc_partial),
@@ -170,7 +174,8 @@ module imbabura_sic (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .test_enable       (scan_en),
-    .enable            (enable),
+    .enable_load       (enable_load),
+    .enable_value      (enable_value),
     .load_sel          (load_sel),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),

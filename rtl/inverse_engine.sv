@@ -4,7 +4,8 @@ module inverse_engine #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
-  input  logic         enable,
+  input  logic         enable_load,
+  input  logic         enable_value,
   input  logic [1:0]   load_sel,
 
   // pass command
@@ -36,6 +37,20 @@ module inverse_engine #(
   output logic         weight_zero_event,
   output logic [7:0]   update_cycles_max
 );
+
+  // own copy of CTRL.ENABLE
+  // It is loaded together with the register port's flop and equals it in every cycle. The
+  // copy keeps the enable's fan-out inside this unit, across the block from the register port.
+  logic enable;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else if (enable_load) begin
+      enable <= enable_value;
+    end
+  end
 
   localparam logic [1:0] KIND_BUILD = 2'd0;
   localparam logic [1:0] KIND_DOWNDATE = 2'd2;
@@ -344,7 +359,8 @@ module inverse_engine #(
     ) u_lane (
       .clk          (clk),
       .rst_n        (rst_n),
-      .enable       (enable),
+      .enable_load  (enable_load),
+      .enable_value (enable_value),
       .go           (go),
       .first        (first),
       .apply        (apply[l]),
@@ -433,7 +449,8 @@ module inverse_engine #(
     .clk                (clk),
     .rst_n              (rst_n),
     .test_enable        (test_enable),
-    .enable             (enable),
+    .enable_load        (enable_load),
+    .enable_value       (enable_value),
     .go                 (go),
     .v                  (v),
     .lane0_issue_valid  (lane_issue_valid[0]),
@@ -474,7 +491,8 @@ module inverse_engine #(
   engine_term u_term (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .enable               (enable),
+    .enable_load          (enable_load),
+    .enable_value         (enable_value),
     .load_sel             (load_sel),
     .s_last               (s_last),
     .s_ready              (s_ready),

@@ -20,6 +20,8 @@ module register_port #(
 
   output logic        core_rst_n,
   output logic        enable,
+  output logic        enable_load,
+  output logic        enable_value,
   output logic [1:0]  load_sel,
 
   input  logic        snap_overrun,
@@ -178,6 +180,10 @@ module register_port #(
   end
 
   // register file
+  // the engine keeps copies of CTRL.ENABLE, loaded together with this one
+  assign enable_load = execute && hold_write && hold_addr == ADDRESS_CTRL;
+  assign enable_value = hold_wdata[0];
+
   assign status_events = {weight_zero, downdate_guard, desc_partial, snap_overrun};
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -187,8 +193,8 @@ module register_port #(
       status <= '0;
       windows <= '0;
     end else begin
-      if (execute && hold_write && hold_addr == ADDRESS_CTRL) begin
-        enable <= hold_wdata[0];
+      if (enable_load) begin
+        enable <= enable_value;
         if (!enable) begin
           load_sel <= hold_wdata[5:4];
         end

@@ -29,4 +29,7 @@ r15  4b5c85e   global route        -2.258    -320.2      +0.033  7,426     --   
 r16  4b5c85e   global route        -2.585    -469.4      +0.016  13,270    --      --          r14_placement_and_grid_trials.rst
 r17  4b5c85e   global route        -4.369    -804.3      +0.011  14,568    --      --          r14_placement_and_grid_trials.rst
 r18  0bf0991   global route        -2.258    -320.2      +0.033  10,312    --      --          r14_placement_and_grid_trials.rst
+r19  67993f7   GDS, sign-off cut   --        --          --      7,426     --      --          r19_enable_copies.rst
+r20  ac1d742   detailed placement  -1.665    -101.5      --      --        --      --          r19_enable_copies.rst
+r21  ac1d742   detailed placement  -1.701    -134.3      --      --        --      --          r19_enable_copies.rst
 ===  ========  ==================  ========  ==========  ======  ========  ======  ==========  =====================================

@@ -35,7 +35,7 @@ router markers, and timing, routing, DRC and LVS are open (see Status).
 | utilization at the outline | 52% | 52.0% at floorplan, 59.6% placed | r10 |
 | band density after placement | about 60% at most | T 57.2, M 51.5, S 19.6, spine 40.7% | r10 |
 | SRAM clock lead over the registers' mean | at least 0.90 ns (specification, Memories) | 0.89 to 1.25 ns after the tree | r10 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors cannot reach a port (specification, Verification) | signoff mutants, commit 49b123c |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach a port (specification, Verification) | signoff mutants, commit ac1d742 |
 | coverage | 90% of lines and branches | passed | signoff coverage, commit 49b123c |
 | gate-level bench on the synthesized and final netlists | every run from every start | passed | signoff gatesim, r10 |
 | equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed; the rtl check fails (see Status) | signoff, r10 |

@@ -12,7 +12,7 @@ module engine_term_store (
   input  logic [63:0]      t_data,
 
   // terms of one context for the lanes and the weights
-  input  logic [9:0]       read_ctx,
+  input  logic [47:0]      read_ctx,
   output logic [7:0][63:0] t_row,
   output logic [7:0][31:0] u_column
 );
@@ -55,10 +55,14 @@ module engine_term_store (
     end
   end
 
-  // a copy of the read context for each t entry and each half of u
+  // a copy of the read context for each 16 bits of every entry
   for (genvar e = 0; e < 8; e++) begin : g_read
-    assign t_row[e] = read_ctx[e] ? t_file[1][e] : t_file[0][e];
-    assign u_column[e] = read_ctx[8 + e / 4] ? u_file[1][e] : u_file[0][e];
+    for (genvar k = 0; k < 4; k++) begin : g_t_part
+      assign t_row[e][16 * k +: 16] = read_ctx[4 * e + k] ? t_file[1][e][16 * k +: 16] : t_file[0][e][16 * k +: 16];
+    end
+    for (genvar k = 0; k < 2; k++) begin : g_u_part
+      assign u_column[e][16 * k +: 16] = read_ctx[32 + 2 * e + k] ? u_file[1][e][16 * k +: 16] : u_file[0][e][16 * k +: 16];
+    end
   end
 
 endmodule

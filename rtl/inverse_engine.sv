@@ -273,10 +273,11 @@ module inverse_engine #(
   logic [6:0]       shy;
 
   // the weights are read through the lanes' port in the cycle of term_done, so a pass on the
-  // other context starts a cycle later. The port's context is registered in ten kept copies,
-  // one for each t entry and one for each half of u, so that none drives a buffer tree.
-  logic       term_finishing;
-  logic [9:0] read_ctx;
+  // other context starts a cycle later. The port's context is registered in 48 kept copies,
+  // one for each 16 bits of every entry, so that none drives a buffer tree (run r22: ten
+  // copies of 64 and 128 loads put 1.1 ns of buffers ahead of the store's select).
+  logic        term_finishing;
+  logic [47:0] read_ctx;
 
   assign weights_hold = term_weights && term_ctx != ctx;
 
@@ -285,9 +286,9 @@ module inverse_engine #(
     if (!rst_n) begin
       read_ctx <= '0;
     end else if (term_finishing && term_weights) begin
-      read_ctx <= {10{term_ctx}};
+      read_ctx <= {48{term_ctx}};
     end else begin
-      read_ctx <= {10{take ? cmd_ctx : ctx}};
+      read_ctx <= {48{take ? cmd_ctx : ctx}};
     end
   end
 

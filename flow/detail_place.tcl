@@ -2,9 +2,12 @@ source flow/setup.tcl
 open_stage chains
 
 # electrical repair
-# The stitched chains give every scan flop a new input net.
+# The stitched chains give every scan flop a new input net. The slew margin buffers the
+# long wires that single-strength cells drive: the term store's o21ai_1 selects reached
+# the lanes with 1.2 to 2.0 ns of slew, which raised a register's setup time to 0.69 ns,
+# and timing repair had left those nets unbuffered (run r22).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 40
 
 # timing repair
 # The margin of 0.1 ns stands for what the placement estimate misses against routed

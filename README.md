@@ -9,13 +9,16 @@ another: MMSE beamforming, hard decisions, cancellation from the stored
 window, and a downdate and correction of the inverse before the next user.
 It is delivered flat, with ten SRAMs, scan and clock gating.
 
-![placed layout](runs/r10_placed.png)
+![placed layout](runs/r26_placed.png)
 
 The block is not signed off. The RTL is frozen (see RTL freeze) and passes
 every bench run and every function check of the sign-off command. The flow
 takes it to a routed database and a GDS (run r10), and one `make signoff`
 from a clean checkout (run r13, commit 89489de) rebuilt that result and ran
-every check and the project's own scripts in 4 h 4 min.
+every check and the project's own scripts in 4 h 4 min. Run r22 (commit
+ac1d742) repeated that from a clean checkout on the RTL with the engine's
+enable copies and the synthesis that keeps every flip-flop, and built its
+GDS. The picture is the placement of the current flow (run r26).
 Routing congestion leaves the detailed routing with
 router markers, and timing, routing, DRC and LVS are open (see Status).
 
@@ -23,20 +26,20 @@ router markers, and timing, routing, DRC and LVS are open (see Status).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | signoff bench, commit 49b123c |
-| first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | signoff bench, commit 49b123c |
-| last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, commit 49b123c |
+| update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | signoff bench, commit f05017d |
+| first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | signoff bench, commit f05017d |
+| last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, commit f05017d |
 | synthesized size | 1.5 times the planned 62,000 cells at most | 91,442 logic cells, buffers and ties aside (passes) | signoff size, r10 |
-| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.755 ns, TNS -114.7 ns (open); best -1.458 ns in run r11 | r10; r11 |
-| main clock, slow corner, after the clock tree | no negative slack at sign-off | -1.915 ns, TNS -330.2 ns, hold +0.025 ns, recovery met | r10 |
-| global route overflow | none | 6,946 | r10 |
-| detailed routing | no router marker | 88,928 markers after two iterations; 35,351 rule violations and no open net in the final database | r10 |
+| main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.138 ns, TNS -50.0 ns (open) | r26, commit 1bd7af6 |
+| main clock, slow corner, after the clock tree | no negative slack at sign-off | -2.334 ns, TNS -295.1 ns, hold +0.037 ns | r22, commit ac1d742 |
+| global route overflow | none | 5,586 | r22, commit ac1d742 |
+| detailed routing | no router marker | 78,867 markers after two iterations (r22); 35,351 rule violations and no open net in the final database of r10 | r22; r10 |
 | sign-off timing of the routed database | no negative slack | setup -10.769 ns (slow), -3.543 ns (typical); hold -0.271 ns (fast); recovery met | r10 |
 | utilization at the outline | 52% | 52.0% at floorplan, 59.6% placed | r10 |
 | band density after placement | about 60% at most | T 57.2, M 51.5, S 19.6, spine 40.7% | r10 |
 | SRAM clock lead over the registers' mean | at least 0.90 ns (specification, Memories) | 0.89 to 1.25 ns after the tree | r10 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach a port (specification, Verification) | signoff mutants, commit ac1d742 |
-| coverage | 90% of lines and branches | passed | signoff coverage, commit 49b123c |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach a port (specification, Verification) | signoff mutants, commits ac1d742 and f05017d |
+| coverage | 90% of lines and branches | passed (99.4% of lines, 98.2% of branches) | signoff coverage, commit f05017d |
 | gate-level bench on the synthesized and final netlists | every run from every start | passed | signoff gatesim, r10 |
 | equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed; the rtl check fails (see Status) | signoff, r10 |
 | static IR drop | 3% per rail | 0.265% on VDD (3.18 mV), 0.320% on VSS (3.84 mV); power 125.7 mW | signoff ir, r10 |
@@ -56,7 +59,10 @@ review or a failing test.
 Since then synthesis keeps every flip-flop of the RTL, so that the sign-off
 rtl check can pair each register (run r14 record). The netlist grows to
 92,069 logic cells of 1,275,735 um2, and the floorplan keeps the frozen
-outline, now at 52.1% starting utilization.
+outline, now at 52.1% starting utilization. Two changes for placed timing
+followed, each from a path report: the engine's own copies of the enable
+(run r20) and 48 copies of the term store's read context (run r23). The
+synthesis of commit f05017d has 92,226 logic cells of 1,277,049 um2.
 
 ## Status
 
@@ -83,7 +89,9 @@ Open:
   tree, so the flow keeps run r10's placement. On one placement the
   sparser Metal5 straps take the overflow from 10,312 to 7,426 (runs r18
   and r15), and they stay. The synthesis that keeps every flip-flop and the
-  wider row gap raised it from 6,946 to 10,312 (run r18).
+  wider row gap raised it from 6,946 to 10,312 (run r18). Run r22, with the
+  engine's enable copies, overflows by 5,586, most of it on Metal4 (1,959)
+  and Metal5 (1,630).
 - Detailed routing is stopped after two iterations while global routing
   overflows (88,928 markers in run r10), and antennas are not repaired
   (640 nets). LVS finds 3,226 shorts and DRC 19,891 violations, most of
@@ -92,11 +100,18 @@ Open:
   seams between back-to-back SRAM rows. The rows now stand 2.18 um apart,
   which no DRC run has checked yet.
   Every layout figure of run r10 rests on that routing.
-- Timing. After placement the lanes' operand sums miss by 1.76 ns (run
-  r10). Timing repair reaches -0.99 ns before legalization, and
-  legalization, which moves some cells by up to 110 um, costs the rest
-  (runs r10, r12). The update loop has no spare cycle for another register
-  (specification, Schedule).
+- Timing. After placement lane 0's multiplier misses by 1.138 ns and
+  lane 1 by 0.640 ns (run r26). Since run r10 the engine keeps its own
+  copies of the enable and 48 copies of the term store's read context, and
+  the placement's electrical repair buffers nets above 60% of the slew
+  limit, which took the placed WNS from -2.021 to -1.138 ns (runs r19 to
+  r26). The rest is lost where timing repair strings buffers in series on
+  the multipliers' trees and where legalization moves repaired cells (run
+  r22 record). The update loop has no spare cycle for another register
+  (specification, Schedule). After at least three different attempts
+  (runs r04, r05, r07, r10 to r12, r20 to r26) the placement target stays
+  open, and the changes of runs r23 to r26 have not yet been taken through
+  the tree and global route.
 - The latest SRAM clock pin leads the registers' mean by 0.89 ns, 0.01 ns
   short of the 0.90 ns that the specification derives. The SRAM clock
   branches run up to 865 um to their SRAMs, and six read registers of

@@ -23,9 +23,31 @@ At global route the slack is -6.780 ns and -1,160.3 ns, hold -0.796 ns.
 Detailed routing ends its two iterations with 78,867 violations.
 The final report of the flow reads -8.687 ns and -1,696.2 ns at the slow
 corner and -0.143 ns of hold, and 656 nets break an antenna rule. The run
-built the GDS and passed the feed-point check, and the sign-off command
-was still running when this record was written, so its results are not
-in it.
+built the GDS and passed the feed-point check. The sign-off command's log
+had these results when this record was written, with only DRC still
+running::
+
+   PASS  size, structure, placement, crossings, mutants, equiv, grid,
+         gatesim, parasitics, macros, corners, power, exceptions,
+         constrained, sdc, ir
+   OPEN  antenna      0 of 1 items passed
+   OPEN  electrical   6 of 19 items passed
+   OPEN  slack        33 of 39 items passed
+   OPEN  clocks       14 of 16 items passed
+   OPEN  routing      4 of 24 items passed
+   FAIL  rtl          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row imbabura_sic:rtl: remove the row
+   OPEN  lvs          10 of 11 items passed
+
+The rtl check now pairs every register of the routed layout, so its
+pending row was removed; two of its 36,514 compare points rest on 20,000
+random cycles, not on a proof. Setup misses by 10.371 ns at the slow
+corner (2,718 of 23,277 endpoints, first the beamformer's gain register)
+and 2.705 ns at the typical one, and hold by 0.058 ns at the fast corner
+(23 scan data inputs of the engine's vector registers). LVS finds 3,266
+shorts among the routing violations, and the static drop is 0.31% on VDD
+and 0.38% on VSS. The NW.b1 spacing at the 2.18 um row gap is in the DRC
+that had not finished, so it is still unchecked.
 
 Where placement loses its slack
 -------------------------------

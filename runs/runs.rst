@@ -6,9 +6,7 @@ with 5% OCV and 0.2 ns setup uncertainty, hold at the fast corner. Area is
 the synthesized logic area for a synthesis run and OpenROAD's design area
 (report_design_area) after a placement or routing stage. For a run that
 ends at global route, slack and area are those at the end of the clock-tree
-stage, with placement parasitics. Run r22's slack and hold are the flow's
-final report, because its sign-off results were not yet in when its row
-was written.
+stage, with placement parasitics.
 
 ===  ========  ==================  ========  ==========  ======  ========  ======  ==========  =====================================
 run  commit    stage reached       WNS ns    TNS ns      hold    overflow  DRC     area um2    record
@@ -34,7 +32,7 @@ r18  0bf0991   global route        -2.258    -320.2      +0.033  10,312    --   
 r19  67993f7   GDS, sign-off cut   --        --          --      7,426     --      --          r19_enable_copies.rst
 r20  ac1d742   detailed placement  -1.665    -101.5      --      --        --      --          r19_enable_copies.rst
 r21  ac1d742   detailed placement  -1.701    -134.3      --      --        --      --          r19_enable_copies.rst
-r22  ac1d742   GDS, make signoff   -8.687    -1,696      -0.143  5,586     78,867  --          r22_release_and_placement_repair.rst
+r22  ac1d742   GDS, make signoff   -10.371   -2,809      -0.058  5,586     78,867  --          r22_release_and_placement_repair.rst
 r23  f05017d   detailed placement  -1.506    -81.5       --      --        --      --          r22_release_and_placement_repair.rst
 r24  f05017d   detailed placement  -1.138    -46.2       --      --        --      2,338,490   r22_release_and_placement_repair.rst
 r25  f05017d   placement, stopped  --        --          --      --        --      --          r22_release_and_placement_repair.rst

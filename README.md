@@ -29,23 +29,23 @@ router markers, and timing, routing, DRC and LVS are open (see Status).
 | update loop (`FIGURE update_cycles`) | at most 72 cycles | 71 | signoff bench, commit f05017d |
 | first symbol after a window's last snapshot, constant | at most 600 cycles | 384 in every window | signoff bench, commit f05017d |
 | last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, commit f05017d |
-| synthesized size | 1.5 times the planned 62,000 cells at most | 91,442 logic cells, buffers and ties aside (passes) | signoff size, r10 |
+| synthesized size | 1.5 times the planned 62,000 cells at most | passes (91,442 logic cells, buffers and ties aside, in r10) | signoff size, r10 and r22 |
 | main clock, slow corner, after placement | WNS no worse than -0.36 ns at 7.142 ns | -1.138 ns, TNS -50.0 ns (open) | r26, commit 1bd7af6 |
 | main clock, slow corner, after the clock tree | no negative slack at sign-off | -2.334 ns, TNS -295.1 ns, hold +0.037 ns | r22, commit ac1d742 |
 | global route overflow | none | 5,586 | r22, commit ac1d742 |
 | detailed routing | no router marker | 78,867 markers after two iterations (r22); 35,351 rule violations and no open net in the final database of r10 | r22; r10 |
-| sign-off timing of the routed database | no negative slack | setup -10.769 ns (slow), -3.543 ns (typical); hold -0.271 ns (fast); recovery met | r10 |
+| sign-off timing of the routed database | no negative slack | setup -10.371 ns (slow), -2.705 ns (typical); hold -0.058 ns (fast), -0.036 ns (typical) | r22 |
 | utilization at the outline | 52% | 52.0% at floorplan, 59.6% placed | r10 |
 | band density after placement | about 60% at most | T 57.2, M 51.5, S 19.6, spine 40.7% | r10 |
 | SRAM clock lead over the registers' mean | at least 0.90 ns (specification, Memories) | 0.89 to 1.25 ns after the tree | r10 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach a port (specification, Verification) | signoff mutants, commits ac1d742 and f05017d |
 | coverage | 90% of lines and branches | passed (99.4% of lines, 98.2% of branches) | signoff coverage, commit f05017d |
-| gate-level bench on the synthesized and final netlists | every run from every start | passed | signoff gatesim, r10 |
-| equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed; the rtl check fails (see Status) | signoff, r10 |
-| static IR drop | 3% per rail | 0.265% on VDD (3.18 mV), 0.320% on VSS (3.84 mV); power 125.7 mW | signoff ir, r10 |
+| gate-level bench on the synthesized and final netlists | every run from every start | passed | signoff gatesim, r22 |
+| equivalence, structure, crossings, placement, macros, grid, power, SDC checks on the final database | pass | passed, and the rtl check's items pass too (2 of 36,514 of its compare points rest on 20,000 random cycles, not on a proof) | signoff, r22 |
+| static IR drop | 3% per rail | 0.31% on VDD (3.76 mV), 0.38% on VSS (4.54 mV) | signoff ir, r22 |
 | scan shift through every chain | every bit of all nine chains | passed on the final netlist | make scan-sim, r10 |
-| DRC and LVS of the GDS | no violation | DRC 19,891 in 19 rules, LVS 3,226 shorts | signoff drc, lvs, r10 |
-| `make signoff` from a clean checkout | a routed GDS and a complete report | SIGNOFF OPEN, 21 passed, every miss in `signoff/pending` | r13 |
+| DRC and LVS of the GDS | no violation | LVS 3,266 shorts (r22); DRC 19,891 in 19 rules (r10), not yet finished in r22 | signoff lvs, r22; drc, r10 |
+| `make signoff` from a clean checkout | a routed GDS and a complete report | SIGNOFF OPEN, 21 passed, every miss in `signoff/pending` (r13); r22 reached the sign-off command's DRC | r13; r22 |
 | clock nets, reserved tracks, padding reports | from the routed database | clock layers fail (1,552, mostly short Metal3 and Metal2 jogs among the router markers), reserved tracks fail (54 jogs), padding passes | make rule-reports, r10 |
 
 ## RTL freeze
@@ -119,12 +119,12 @@ Open:
   corner, against 150 ps. A buffer of its own beside the tree buffer
   (tried on run r14's placement) moved 0.42 ns of slew onto the clock pin
   of `u_buf_b2` instead, and was not kept.
-- The sign-off command's rtl check fails on the layout of runs r10 and r13
-  (1,882 registers). Synthesis had merged flip-flops with equal next
-  states, such as the lanes' control copies and `read_hold[24]` into bit
-  23, and the check finds no partner for them. Synthesis now keeps every
-  flip-flop (`flow/synth_keep.tcl`), and the check passes on that
-  synthesized netlist, which has not yet been taken to a routed database.
+- The sign-off command's rtl check failed on the layout of runs r10 and r13
+  (1,882 registers), because synthesis had merged flip-flops with equal
+  next states. Synthesis now keeps every flip-flop, and on the routed
+  layout of run r22 every item of the check passes, so its pending row is
+  gone. Two of its 36,514 compare points (`u_inverse_engine.u_term.round_constant[56]`
+  and `[57]`) rest on 20,000 random cycles rather than a proof.
 - Each open sign-off item is listed in `signoff/pending` with its figure.
 - A strong user whose descriptor channel is wrong by 5% places a null on
   itself, because its own signal is in the covariance that forms its

@@ -1,7 +1,7 @@
 # Imbabura-SIC, flat block on IHP SG13G2: the specification's targets.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                     # ceiling: twice the planned 31,000
+cells = 184000                    # ceiling: twice the planned size, 92,000 cells at two lanes from the frozen RTL's synthesis
 
 [limits]
 ir_drop_pct = 3                   # static drop on each of VDD and VSS
@@ -78,3 +78,8 @@ max = 600
 [[goal]]
 figure = "bench_update_cycles"    # longest inverse update loop, with LANES = 2
 max = 72
+
+# outline fixed at RTL freeze: 52% starting utilization, die 2451.84 x 1644.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 4031561

@@ -121,14 +121,26 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; exit 1)
 
-# hand-off views beside the GDS, netlist and SPEF: a timing model of each corner, each
-# written in a session of its own, the abstract, and the constraints of both modes
-views: $(FLOW)/final.odb
+# hand-off views, gathered from the final database into one folder
+# Each corner's timing model is written in a session of its own, so that it carries only
+# that corner's delays. The typical session also writes the abstract.
+HANDOFF := $(FLOW)/views/handoff
+HANDOFF_VIEWS := imbabura_sic.gds imbabura_sic.lef imbabura_sic_slow.lib imbabura_sic_typ.lib imbabura_sic_fast.lib \
+  imbabura_sic.v imbabura_sic_pg.v imbabura_sic.spef imbabura_sic_func.sdc imbabura_sic_shift.sdc
+
+views: $(FLOW)/final.odb $(FLOW)/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW)/views_$$corner.log 2>&1 || (tail -20 $(FLOW)/views_$$corner.log; exit 1) || exit 1; \
 	done
 	SIGNOFF_MODE=shift VIEW_CORNER=typ $(OPENROAD) flow/views.tcl > $(FLOW)/views_shift.log 2>&1 || (tail -20 $(FLOW)/views_shift.log; exit 1)
-	ls $(FLOW)/views/handoff
+	cp $(FLOW)/final.gds $(HANDOFF)/imbabura_sic.gds
+	cp $(FLOW)/final.v $(HANDOFF)/imbabura_sic.v
+	cp $(FLOW)/final_pg.v $(HANDOFF)/imbabura_sic_pg.v
+	cp $(FLOW)/final.spef $(HANDOFF)/imbabura_sic.spef
+	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "missing view $$view"; exit 1; }; done
+	ls -l $(HANDOFF)
 
 global: $(FLOW)/chains.odb
 cts: $(FLOW)/cts.odb

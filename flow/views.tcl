@@ -19,7 +19,8 @@ read_spef build/flow/final.spef
 set file [open constraints/imbabura_sic.sdc]
 set constraints [read $file]
 close $file
-set file [open $views/imbabura_sic_model.sdc w]
+set model_constraints build/flow/views/imbabura_sic_model_$corner.sdc
+set file [open $model_constraints w]
 foreach line [split $constraints "\n"] {
   if {![string match "set_driving_cell *" $line]} {
     puts $file $line
@@ -27,7 +28,7 @@ foreach line [split $constraints "\n"] {
 }
 close $file
 set ::clock_tree_built 1
-read_sdc $views/imbabura_sic_model.sdc
+read_sdc $model_constraints
 set_propagated_clock [all_clocks]
 
 # the shift mode hands on its constraints only

@@ -142,6 +142,23 @@ views: $(FLOW)/final.odb $(FLOW)/final.gds
 	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "missing view $$view"; exit 1; }; done
 	ls -l $(HANDOFF)
 
+# abstract against the reserved Metal5 tracks and TopMetal2, and a doctored copy that must fail
+.PHONY: check-lef check-lef-fails
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+DOCTORED_LEF := $(FLOW)/views/doctored/imbabura_sic.lef
+
+check-lef:
+	tclsh scripts/check_lef_tracks.tcl $(HANDOFF)/imbabura_sic.lef $(TECH_LEF)
+
+# one obstruction on the reserved track at y = 504.0 um
+check-lef-fails:
+	@mkdir -p $(dir $(DOCTORED_LEF))
+	sed '/^ *OBS/,/^ *END *$$/s/^\( *\)LAYER Metal5 ;/&\n\1 RECT  100.000 503.900 200.000 504.100 ;/' $(HANDOFF)/imbabura_sic.lef > $(DOCTORED_LEF)
+	@if cmp -s $(HANDOFF)/imbabura_sic.lef $(DOCTORED_LEF); then echo "no obstruction was added"; exit 1; fi
+	@if tclsh scripts/check_lef_tracks.tcl $(DOCTORED_LEF) $(TECH_LEF) > $(FLOW)/views/doctored/check.log 2>&1; then \
+	  echo "the LEF check passed a doctored abstract"; exit 1; fi
+	grep 'FAIL Metal5 OBS (100.000 503.900) (200.000 504.100) covers the reserved track at y = 504.000' $(FLOW)/views/doctored/check.log
+
 global: $(FLOW)/chains.odb
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb

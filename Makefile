@@ -121,14 +121,43 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; exit 1)
 
-# hand-off views beside the GDS, netlist and SPEF: a timing model of each corner, each
-# written in a session of its own, the abstract, and the constraints of both modes
-views: $(FLOW)/final.odb
+# hand-off views, gathered from the final database into one folder
+# Each corner's timing model is written in a session of its own, so that it carries only
+# that corner's delays. The typical session also writes the abstract.
+HANDOFF := $(FLOW)/views/handoff
+HANDOFF_VIEWS := imbabura_sic.gds imbabura_sic.lef imbabura_sic_slow.lib imbabura_sic_typ.lib imbabura_sic_fast.lib \
+  imbabura_sic.v imbabura_sic_pg.v imbabura_sic.spef imbabura_sic_func.sdc imbabura_sic_shift.sdc
+
+views: $(FLOW)/final.odb $(FLOW)/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
 	for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW)/views_$$corner.log 2>&1 || (tail -20 $(FLOW)/views_$$corner.log; exit 1) || exit 1; \
 	done
 	SIGNOFF_MODE=shift VIEW_CORNER=typ $(OPENROAD) flow/views.tcl > $(FLOW)/views_shift.log 2>&1 || (tail -20 $(FLOW)/views_shift.log; exit 1)
-	ls $(FLOW)/views/handoff
+	cp $(FLOW)/final.gds $(HANDOFF)/imbabura_sic.gds
+	cp $(FLOW)/final.v $(HANDOFF)/imbabura_sic.v
+	cp $(FLOW)/final_pg.v $(HANDOFF)/imbabura_sic_pg.v
+	cp $(FLOW)/final.spef $(HANDOFF)/imbabura_sic.spef
+	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "missing view $$view"; exit 1; }; done
+	ls -l $(HANDOFF)
+
+# abstract against the reserved Metal5 tracks and TopMetal2, and a doctored copy that must fail
+.PHONY: check-lef check-lef-fails
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+DOCTORED_LEF := $(FLOW)/views/doctored/imbabura_sic.lef
+
+check-lef:
+	tclsh scripts/check_lef_tracks.tcl $(HANDOFF)/imbabura_sic.lef $(TECH_LEF)
+
+# one obstruction on the reserved track at y = 504.0 um
+check-lef-fails:
+	@mkdir -p $(dir $(DOCTORED_LEF))
+	sed '/^ *OBS/,/^ *END *$$/s/^\( *\)LAYER Metal5 ;/&\n\1 RECT  100.000 503.900 200.000 504.100 ;/' $(HANDOFF)/imbabura_sic.lef > $(DOCTORED_LEF)
+	@if cmp -s $(HANDOFF)/imbabura_sic.lef $(DOCTORED_LEF); then echo "no obstruction was added"; exit 1; fi
+	@if tclsh scripts/check_lef_tracks.tcl $(DOCTORED_LEF) $(TECH_LEF) > $(FLOW)/views/doctored/check.log 2>&1; then \
+	  echo "the LEF check passed a doctored abstract"; exit 1; fi
+	grep 'FAIL Metal5 OBS (100.000 503.900) (200.000 504.100) covers the reserved track at y = 504.000' $(FLOW)/views/doctored/check.log
 
 global: $(FLOW)/chains.odb
 cts: $(FLOW)/cts.odb

@@ -156,6 +156,13 @@ check-floorplan-fails: $(CHECK_ODB)
 	  echo "the floorplan check passed a doctored database"; exit 1; fi
 	grep 'FAIL u_inv_x0 is MX, not R0' $(FLOW)/doctored_check.log
 
+# wire demand at the floorplan's cuts against their tracks, and the last global route's
+# overflow in the same boxes; it takes the database as it stands
+COUNT_ODB ?= $(FLOW)/placed.odb
+
+count-crossings:
+	COUNT_ODB=$(COUNT_ODB) COUNT_REPORT=$(FLOW)/congestion.rpt $(OPENROAD) scripts/count_crossings.tcl
+
 early: $(FLOW)/placed.odb
 	signoff run signoff/imbabura_sic.toml --early $(FLOW)/placed.odb
 

@@ -588,6 +588,74 @@ Snapshot and descriptor pins are on the west edge, symbol pins on the east
 edge, and the register port, scan, clocks and resets on the south edge,
 with ``clk`` below the gap.
 
+Wire demand
+~~~~~~~~~~~
+
+Every cut across the SRAM rows must offer the tracks that the signal nets
+crossing it need. A net crosses a row pair when it has pins both above and
+below the pair, and it is charged to the passage under the middle of its
+pins: the west end (the strip between the spine and the rows), the west
+SRAM column, the 80 um gap or the east column. A net crosses the rows' west
+edge when it has pins on both sides of it, and it is charged to the band
+from which its nearest pin east of the edge is reached, because no wire can
+drop to a pin through an SRAM. Supply and clock nets, and nets whose pins
+all lie in the spine, are not counted.
+
+Tracks are counted at the pitches of the kit's technology LEF on the
+signal layers of global routing (Metal2 to TopMetal1), each in its own
+direction. A track is free when no obstruction, widened by half a wire and
+one spacing, touches it inside the cut. The obstructions are the SRAMs'
+own (Metal2 and Metal3 over the whole macro, and Metal4 shapes that leave
+no track free), the reserved Metal5 tracks, and the supply wires: the
+Metal4 stripes, the Metal5 and TopMetal1 straps and the grid's Metal2 and
+Metal3 shapes. The free tracks are then reduced by the layer adjustments
+of the global-route stage. The halos are placement blockages and take no
+tracks. The count leaves out the supply vias, pin access, and nets whose
+Steiner tree crosses a cut more than once.
+
+The table holds the count on the placed database of run r39, with the
+overflow of run r39's global route in the same box (vertical overflow for
+the row pairs, horizontal overflow from 30 um west to 120 um east of the
+west edge). Tracks are those left after the adjustments, and the ratio is
+nets over tracks.
+
+=====================  =====  ======  ======  ======  ======  =========  ======  ========
+cut                    nets   Metal2  Metal3  Metal4  Metal5  TopMetal1  ratio   overflow
+=====================  =====  ======  ======  ======  ======  =========  ======  ========
+rows 4-3, west end     36     533             848             155        0.02    0
+rows 4-3, west column  243    0               0               229        1.06    400
+rows 4-3, gap          2      80              126             22         0.01    118
+rows 4-3, east column  31     0               0               231        0.13    41
+rows 2-1, west end     19     533             848             155        0.01    0
+rows 2-1, west column  36     0               0               229        0.16    16
+rows 2-1, gap          1      80              126             22         0.00    31
+rows 2-1, east column  33     0               0               231        0.14    17
+west edge, band T      1,237          1,278           1,068              0.53    16
+west edge, rows 4-3    0              3               258                        213
+west edge, band M      920            487             409                1.03    788
+west edge, rows 2-1    0              3               333                        589
+west edge, band S      257            106             87                 1.33    204
+=====================  =====  ======  ======  ======  ======  =========  ======  ========
+
+Three cuts are short of tracks. The west edge of band S carries 257 nets on
+193 tracks (64 short), 196 of them capture's, and that of band M 920 on 896
+(24 short), half of them capture's and a quarter the canceller's. TopMetal1
+over the west column of rows 4 and 3 carries 243 nets on 229 tracks (14
+short), among them 67 of the weights, 52 of the beamformer and 34 of the
+engine's commands. At about three tracks per um of band height, band S would
+need about 21 um more and band M about 8 um, unless fewer nets cross the
+edge. The router spills the excess onto Metal5 over rows 2 and 1 and over
+rows 4 and 3, which shows as overflow there although no net is charged to
+those cuts. Every other cut uses less than 60% of its tracks.
+
+The congestion report lists 8,607 of overflow, one figure for each tile
+and direction, against the router's total of 8,947. Of it, 1,810 lies at
+the west edge and 623 over the row pairs. The other 6,174 lies in the
+bands, mostly in band M above row 2 and in band T under row 5, where no cut
+of this count applies. The gap of rows 4 and 3 overflows by 118 beside row
+4 although only two counted nets cross there, so that overflow is not
+explained by this count.
+
 Power grid and yield rules
 --------------------------
 

@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/imbabura_sic.sdc
 SETUP := flow/setup.tcl flow/yield_rules.tcl
 
-.PHONY: all views synth global place cts grt route final gds signoff power-sources check-power-sources congestion-map picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
+.PHONY: all views synth global place cts grt route eco final gds signoff power-sources check-power-sources congestion-map picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
 all: gds views
 
 # Each stage reruns only when the content of its inputs changes. A stage's
@@ -58,7 +58,10 @@ $(FLOW)/grt.sum: $(FLOW)/cts.sum flow/global_route.tcl $(SETUP) $(SDC) FORCE
 $(FLOW)/routed.sum: $(FLOW)/grt.sum flow/detail_route.tcl $(SETUP) FORCE
 	$(stage_sum)
 
-$(FLOW)/final.sum: $(FLOW)/routed.sum flow/final.tcl $(SETUP) $(SDC) FORCE
+$(FLOW)/eco.sum: $(FLOW)/routed.sum flow/eco.tcl $(SETUP) $(SDC) FORCE
+	$(stage_sum)
+
+$(FLOW)/final.sum: $(FLOW)/eco.sum flow/final.tcl $(SETUP) $(SDC) FORCE
 	$(stage_sum)
 
 # synthesis by the stock flow
@@ -102,7 +105,10 @@ $(FLOW)/grt.odb: $(FLOW)/grt.sum $(FLOW)/cts.odb
 $(FLOW)/routed.odb: $(FLOW)/routed.sum $(FLOW)/grt.odb
 	$(call run_stage,detail_route,routed)
 
-$(FLOW)/final.odb: $(FLOW)/final.sum $(FLOW)/routed.odb
+$(FLOW)/eco.odb: $(FLOW)/eco.sum $(FLOW)/routed.odb
+	$(call run_stage,eco,eco)
+
+$(FLOW)/final.odb: $(FLOW)/final.sum $(FLOW)/eco.odb
 	$(call run_stage,final,final)
 
 # GDS, streamed from the final DEF with the kit's cell and memory layouts
@@ -163,6 +169,7 @@ global: $(FLOW)/chains.odb
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/routed.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -253,7 +260,7 @@ check-power-sources: $(FLOW)/final.odb
 	cmp $(FLOW)/power_sources.toml signoff/power_sources.toml
 
 # project checks on the latest database: scan shift, unknowns after reset, rule reports
-LATEST_ODB := $(firstword $(wildcard $(FLOW)/final.odb $(FLOW)/routed.odb) $(FLOW)/placed.odb)
+LATEST_ODB := $(firstword $(wildcard $(FLOW)/final.odb $(FLOW)/eco.odb $(FLOW)/routed.odb) $(FLOW)/placed.odb)
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELL_MODELS := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 # the constraints as after the tree, without the memories' ideal early latency
 set ::clock_tree_built 1
-open_stage routed
+open_stage eco
 set_propagated_clock [all_clocks]
 
 # filler

@@ -305,6 +305,23 @@ rule-reports-fails:
 	grep -q '^supply wire   VDD .* on the track at y = 504.0' $(RULES)/doctored/reserved_tracks.rpt
 	grep -q 'are 0.00 um apart' $(RULES)/doctored/padding.rpt
 
+# outline fixed at RTL freeze
+OUTLINE_ODB ?= $(LATEST_ODB)
+OUTLINE := build/outline
+
+.PHONY: outline-check outline-check-fails
+
+outline-check:
+	OUTLINE_ODB=$(OUTLINE_ODB) $(OPENROAD) scripts/check_outline.tcl
+
+outline-check-fails:
+	@mkdir -p $(OUTLINE)/doctored
+	OUTLINE_ODB=$(OUTLINE_ODB) OUTLINE_OUT=$(OUTLINE)/doctored $(OPENROAD) scripts/doctor_outline.tcl > $(OUTLINE)/doctored/doctor.log 2>&1 \
+	  || (tail -20 $(OUTLINE)/doctored/doctor.log; exit 1)
+	@if OUTLINE_ODB=$(OUTLINE)/doctored/doctored.odb $(OPENROAD) scripts/check_outline.tcl > $(OUTLINE)/doctored/check.log 2>&1; then \
+	  echo "the outline check passed a doctored database"; exit 1; fi
+	grep 'FAIL die is 2451.84, 1648.08 um, not 2451.84, 1644.30 um' $(OUTLINE)/doctored/check.log
+
 # sign-off: the GDS from a clean checkout, the sign-off command in every mode and corner,
 # then the project's own checks on the final database. Every step runs and is reported.
 SIGNOFF_LOGS := build/signoff_steps
@@ -315,6 +332,7 @@ signoff: $(FLOW)/final.gds
 	@$(call signoff_step,signoff,signoff run signoff/imbabura_sic.toml)
 	@$(call signoff_step,rule-reports,$(MAKE) --no-print-directory rule-reports)
 	@$(call signoff_step,rule-reports-fails,$(MAKE) --no-print-directory rule-reports-fails)
+	@$(call signoff_step,outline,$(MAKE) --no-print-directory -k outline-check outline-check-fails)
 	@$(call signoff_step,xsim,$(MAKE) --no-print-directory xsim)
 	@$(call signoff_step,xsim-netlist,$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(FLOW)/synth.v)
 	@$(call signoff_step,scan-sim,$(MAKE) --no-print-directory scan-sim)

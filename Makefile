@@ -309,7 +309,7 @@ rule-reports-fails:
 OUTLINE_ODB ?= $(LATEST_ODB)
 OUTLINE := build/outline
 
-.PHONY: outline-check outline-check-fails
+.PHONY: outline-check outline-check-fails clock-report clock-report-fails
 
 outline-check:
 	OUTLINE_ODB=$(OUTLINE_ODB) $(OPENROAD) scripts/check_outline.tcl
@@ -322,6 +322,31 @@ outline-check-fails:
 	  echo "the outline check passed a doctored database"; exit 1; fi
 	grep 'FAIL die is 2451.84, 1648.08 um, not 2451.84, 1644.30 um' $(OUTLINE)/doctored/check.log
 
+# clock tree: arrivals, skew and the SRAM clock lead, one session a corner
+CLOCK_ODB ?= $(FLOW)/final.odb
+CLOCK_SPEF ?= $(CLOCK_ODB:.odb=.spef)
+CLOCKS := build/clock_tree
+CLOCK_CORNERS := slow typ fast
+clock_report = rm -f $(1)/clock_tree_$(3).rpt; \
+  if CLOCK_ODB=$(2) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(3) CLOCK_OUT=$(1) $(OPENROAD) scripts/report_clock_tree.tcl > $(1)/$(3).log 2>&1; \
+  then echo "clock tree $(3): PASS"; else echo "clock tree $(3): FAIL"; fi | tee -a $(1)/results.txt; \
+  if [ -f $(1)/clock_tree_$(3).rpt ]; then cat $(1)/clock_tree_$(3).rpt; else tail -5 $(1)/$(3).log; fi
+
+clock-report:
+	@mkdir -p $(CLOCKS)
+	@rm -f $(CLOCKS)/results.txt
+	@$(foreach corner,$(CLOCK_CORNERS),$(call clock_report,$(CLOCKS),$(CLOCK_ODB),$(corner));)
+	@! grep -q FAIL $(CLOCKS)/results.txt
+
+clock-report-fails:
+	@mkdir -p $(CLOCKS)/doctored
+	@rm -f $(CLOCKS)/doctored/results.txt
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_OUT=$(CLOCKS)/doctored $(OPENROAD) scripts/doctor_clock_tree.tcl > $(CLOCKS)/doctored/doctor.log 2>&1 \
+	  || (tail -20 $(CLOCKS)/doctored/doctor.log; exit 1)
+	@$(call clock_report,$(CLOCKS)/doctored,$(CLOCKS)/doctored/doctored.odb,slow)
+	@if grep -q PASS $(CLOCKS)/doctored/results.txt; then echo "the clock tree report passed a doctored database"; exit 1; fi
+	grep 'FAIL u_inverse_engine/u_inv_x0/u_macro/A_CLK leads the clk registers by .* less than' $(CLOCKS)/doctored/clock_tree_slow.rpt
+
 # sign-off: the GDS from a clean checkout, the sign-off command in every mode and corner,
 # then the project's own checks on the final database. Every step runs and is reported.
 SIGNOFF_LOGS := build/signoff_steps
@@ -333,6 +358,7 @@ signoff: $(FLOW)/final.gds
 	@$(call signoff_step,rule-reports,$(MAKE) --no-print-directory rule-reports)
 	@$(call signoff_step,rule-reports-fails,$(MAKE) --no-print-directory rule-reports-fails)
 	@$(call signoff_step,outline,$(MAKE) --no-print-directory -k outline-check outline-check-fails)
+	@$(call signoff_step,clock-tree,$(MAKE) --no-print-directory -k clock-report clock-report-fails)
 	@$(call signoff_step,xsim,$(MAKE) --no-print-directory xsim)
 	@$(call signoff_step,xsim-netlist,$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(FLOW)/synth.v)
 	@$(call signoff_step,scan-sim,$(MAKE) --no-print-directory scan-sim)

@@ -508,6 +508,10 @@ delay and is about 0.42 ns at the fast corner, against a fast hold of
 the constraints model the early arrival as a latency of -1.0 ns on every SRAM clock
 pin.
 
+The lead of an SRAM is the mean clock arrival at the ``clk`` registers less
+the arrival at its ``A_CLK`` pin. It is measured without the OCV derates,
+because the derivation above counts OCV on its own.
+
 Constraints
 -----------
 
@@ -579,7 +583,9 @@ macros must keep the 1.8 um that the kit's rule NW.b1 requires between
 wells on different nets.
 
 The outline was fixed at RTL freeze from the frozen synthesis, 2,031,744
-um2 of cells and SRAMs at 52% (core 2421.12 by 1614.06 um). Synthesis now
+um2 of cells and SRAMs at 52% (core 2421.12 by 1614.06 um). The die is
+2451.84 by 1644.30 um, so the core keeps the same margins on the east and
+north sides as on the west and south. Synthesis now
 keeps every flip-flop of the RTL, so that the netlist can be compared
 register by register with the RTL, and the starting utilization on that
 outline is 52.1%.
@@ -654,3 +660,58 @@ its reset (``engine_lane``)                reset and the next write of ``CTRL``.
                                            the lane's other control flops are reset, so the
                                            lane issues no operation and writes no bank.
 =========================================  ==================================================
+
+Flat timing across a hierarchy does not apply to this block, because it is
+delivered flat and hardened as one level.
+
+Outline and clock tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks of the project's own cover targets that the sign-off command
+does not measure. ``make signoff`` runs each of them on the final
+database and again on a doctored copy of it, on which the check must fail
+with the expected message:
+
+==================  ===============================================  ========================================
+target              fails when                                       doctored copy
+==================  ===============================================  ========================================
+``outline-check``   the die, the core or the core's offset from the  the die one row taller
+                    die differs from the outline fixed at RTL
+                    freeze (Floorplan) by one database unit
+``clock-report``    an SRAM leads the ``clk`` registers by less      ``u_inv_x0`` clocked from the leaf net
+                    than the lead required in Memories, at the       of its own read register
+                    slow corner
+==================  ===============================================  ========================================
+
+The outline check also reports the utilization at the outline, which is the
+area of every cell but fill, SRAMs included, over the core area, and the
+starting utilization from the synthesized area that the floorplan stores in
+the database. Neither is judged there.
+
+The clock report times the final database with its SPEF in the ``func``
+mode with propagated clocks. Each of the slow, typical and fast corners is
+loaded in an OpenROAD session of its own, because with several corners
+loaded a pin's latency can take another corner's delays. For each clock the
+report gives the minimum, mean and maximum arrival at the register clock
+pins, which are the insertion delay, and their spread, which is the skew.
+The SRAM clock pins are not counted as registers. The report also gives the
+worst pair of ``report_clock_skew``. For ``clk`` that pair is a register and
+an SRAM clock pin that it feeds, and the figure adds the setup uncertainty,
+so it reads about an SRAM's lead plus 0.2 ns, well above the registers'
+spread. The lead is judged at the slow corner, where Memories requires it,
+and only reported at the others.
+
+No limit is set on the skew or the insertion delay of either clock. The
+sign-off command times every path that they lengthen or shorten with
+propagated clocks at every corner, and holds the registers on port paths
+near the mean arrival on which the port budgets count. No requirement of
+the block bounds the spread of the other registers or the depth of the
+tree beyond that, so a fixed limit would either repeat those checks or be
+arbitrary. The report gives both figures for comparison between runs and
+fails on neither.
+
+A check that cannot run fails. The clock report fails when a clock has no
+register with an arrival, when any register or SRAM clock pin has no
+arrival, when a clock net has no parasitics or only some of them, when
+the SRAM clock pins found are not exactly ten, and when the skew report
+cannot be read.

@@ -53,7 +53,7 @@ estimate_parasitics -placement
 
 # memory clock branches
 # Each SRAM clock pin moves to the tree buffer nearest to it whose output arrives 1.0 to
-# 1.3 ns before the registers' mean arrival, on the ungated part of the tree. The lead
+# 1.3 ns before the registers' mean arrival, on the ungated part of the tree of clk. The lead
 # covers the SRAMs' input hold at the slow corner (specification, Memories), and a window
 # centred on 1.0 ns left run r09 at 0.85 ns after the SRAM pins loaded their branches.
 set block [ord::get_db_block]
@@ -64,7 +64,7 @@ proc ungated {inst} {
   while {1} {
     set net [[$inst findITerm A] getNet]
     if {[llength [$net getBTerms]] > 0} {
-      return 1
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -164,7 +164,12 @@ if {[llength $single_load] > 0} {
 repair_design
 # Setup repair is bounded here: the RTL's long stages are the cause of most misses, and
 # hold repair must not wait on them.
+# Left free, rebuffering strung up to ten sg13g2_buf_1 in series on the lanes' worst
+# paths, 1.1 ns of the 1.56 ns missed after the tree (run r39), so the weakest buffer is
+# kept out of setup repair. Hold repair may use it.
+set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.05 -repair_tns 10 -max_passes 200
+unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
 optimize_mirroring

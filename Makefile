@@ -402,6 +402,8 @@ signoff: $(FLOW)/final.gds
 	@$(call signoff_step,rule-reports-fails,$(MAKE) --no-print-directory rule-reports-fails)
 	@$(call signoff_step,outline,$(MAKE) --no-print-directory -k outline-check outline-check-fails)
 	@$(call signoff_step,clock-tree,$(MAKE) --no-print-directory -k clock-report clock-report-fails)
+	@$(call signoff_step,views,$(MAKE) --no-print-directory views)
+	@$(call signoff_step,lef,$(MAKE) --no-print-directory -k check-lef check-lef-fails)
 	@$(call signoff_step,xsim,$(MAKE) --no-print-directory xsim)
 	@$(call signoff_step,xsim-netlist,$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(FLOW)/synth.v)
 	@$(call signoff_step,scan-sim,$(MAKE) --no-print-directory scan-sim)

@@ -54,4 +54,8 @@ r39  42ad8d8   global route        -1.557    -132.9      +0.020  8,947     --   
 r40  42ad8d8   global route        --        --          --      11,247    --       2,338,786   r37_release_and_long_wires.rst
 r41  42ad8d8   global route        -2.041    -75.9       +0.026  13,957    --       2,342,607   r37_release_and_long_wires.rst
 r42  42ad8d8   global route        -1.559    -133.0      +0.021  9,136     --       2,342,607   r37_release_and_long_wires.rst
+r43  4d087ff   GDS, sign-off run   -1.557    -132.9      +0.020  8,947     118,795  2,342,607   r43_release_and_closure_trials.rst
+r44  4d087ff   global route        -2.193    -182.6      +0.034  10,692    --       2,345,131   r43_release_and_closure_trials.rst
+r45  4d087ff   global route        -1.393    -113.0      +0.019  9,023     --       2,342,607   r43_release_and_closure_trials.rst
+r46  4d087ff   detailed placement  -3.582    -493.3      --      --        --       2,371,097   r43_release_and_closure_trials.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  =====================================

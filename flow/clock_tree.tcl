@@ -52,13 +52,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # memory clock branches
-# Each SRAM clock pin moves to the tree buffer nearest to it whose output arrives 1.0 to
-# 1.3 ns before the registers' mean arrival, on the ungated part of the tree of clk. The lead
-# covers the SRAMs' input hold at the slow corner (specification, Memories), and a window
-# centred on 1.0 ns left run r09 at 0.85 ns after the SRAM pins loaded their branches.
+# Each SRAM clock pin gets a branch of its own: an sg13g2_buf_16 beside the tree buffer
+# nearest to it whose output arrives 1.3 to 1.6 ns before the registers' mean arrival, on
+# the ungated part of the tree of clk. The buffer's delay leaves a lead of about 1.1 to 1.4 ns,
+# which covers the SRAMs' input hold at the slow corner (specification, Memories). Hung
+# straight on the tree buffer, the SRAM pin's wire of up to 865 um slowed the registers
+# on that buffer to 341 ps of clock slew (run r22).
 set block [ord::get_db_block]
 set register_arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]
-set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - 1.0}]
+set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - 1.3}]
 
 proc ungated {inst} {
   while {1} {
@@ -102,9 +104,18 @@ foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
       set best [list $distance $inst]
     }
   }
+  set branch [lindex $best 1]
+  set name memory_clock_[string map {/ _} [get_full_name $memory]]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set branch_net [odb::dbNet_create $block ${name}_net]
+  $branch_net setSigType CLOCK
+  [$repeater findITerm A] connect [[$branch findITerm X] getNet]
+  [$repeater findITerm X] connect $branch_net
+  $repeater setLocation {*}[$branch getLocation]
+  $repeater setPlacementStatus PLACED
   lappend old_nets [$clock_pin getNet]
   $clock_pin disconnect
-  $clock_pin connect [[[lindex $best 1] findITerm X] getNet]
+  $clock_pin connect $branch_net
   puts "[get_full_name $memory] clocked from [[lindex $best 1] getName], [format %.0f [expr {[lindex $best 0] / 1000.0}]] um away"
 }
 

@@ -103,8 +103,15 @@ puts an ``sg13g2_buf_16`` beside the chosen tree buffer for each SRAM and
 looks for branches 1.3 to 1.6 ns ahead of the registers' mean. Its first
 attempt hung four SRAMs on buffers of ``clk_reg``'s tree, because the
 branch search accepted any clock port, and this is fixed in commit 5376ee2.
-The second attempt was still in the tree stage when this record was
-written, so it has no figures.
+With that fixed, the tree stage on run r39's placement ends at -1.415 ns
+and -120.9 ns, hold +0.034 ns, against -1.393 ns for run r45 without the
+buffers. The SRAM clock pins arrive 1.797 to 2.054 ns against the
+registers' mean of 3.203 ns, a lead of at least 1.149 ns at the slow corner
+with placement parasitics (run r45: 0.889 ns, short of the specification's
+0.90 ns). The latest register clock arrival fell from 3.487 to 3.441 ns.
+The change is kept, in the commit that follows 5376ee2. Not measured: the
+clock-pin slew at the typical corner, which only the sign-off command
+reports, and the run's global route.
 
 Summary
 -------
@@ -118,7 +125,7 @@ r44    west pins by slice                           -2.193      10,692    no
 r45    no sg13g2_buf_1 in the tree's setup repair   -1.393      9,023     yes
 r45    repair at global route                       --          --        no, 4 h
 r46    term store column, halo-free fences          -3.582 (p)  --        no
-r47    SRAM clock buffers                           --          --        open
+r47    SRAM clock buffers                           -1.415      --        yes
 =====  ===========================================  ==========  ========  ==========
 
 (p) after placement. Not run: detailed routing of any trial, so nothing in

@@ -58,4 +58,5 @@ r43  4d087ff   GDS, sign-off run   -1.557    -132.9      +0.020  8,947     118,7
 r44  4d087ff   global route        -2.193    -182.6      +0.034  10,692    --       2,345,131   r43_release_and_closure_trials.rst
 r45  4d087ff   global route        -1.393    -113.0      +0.019  9,023     --       2,342,607   r43_release_and_closure_trials.rst
 r46  4d087ff   detailed placement  -3.582    -493.3      --      --        --       2,371,097   r43_release_and_closure_trials.rst
+r47  5376ee2   clock tree          -1.415    -120.9      +0.034  --        --       2,342,607   r43_release_and_closure_trials.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  =====================================

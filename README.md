@@ -11,7 +11,8 @@ It is delivered flat, with ten SRAMs, scan and clock gating.
 
 ![placed layout](runs/r39_placed.png)
 
-The figures below are those of commit 5376ee2 and of release run r43
+The figures below are those of this commit's flow (runs r39, r45 and r47)
+and of release run r43
 (`make signoff` on a clean checkout of commit 4d087ff). The picture is the
 placement of run r39, which the release repeats up to global route.
 
@@ -32,7 +33,7 @@ with its best figure and run, and `runs/runs.rst` holds the run table.
 | synthesized size | at most 184,000 cells | 92,226 logic cells | signoff size, r43, 4d087ff |
 | die area at the outline fixed at RTL freeze | at most 4,031,561 um2 | 2451.84 x 1644.30 um | floorplan, r43 |
 | setup, slow corner, after placement | no worse than -0.36 ns | -0.163 ns (met) | r39, a801c83 |
-| setup, slow corner, after the clock tree | no negative slack | -1.393 ns, TNS -113.0 ns | r45, 5376ee2 |
+| setup, slow corner, after the clock tree | no negative slack | -1.415 ns, TNS -120.9 ns | r47, tree stage of this commit |
 | setup and hold at sign-off | no negative slack | setup -7.015 ns slow, -1.115 ns typical; hold -0.027 ns | r43, 4d087ff |
 | global-route overflow | none | 8,947 | r39 and r43 |
 | detailed routing | no router marker | 118,795 markers after two iterations | r43 |
@@ -40,7 +41,7 @@ with its best figure and run, and `runs/runs.rst` holds the run table.
 | antennas | no violation | 586 nets | r43 |
 | slew and capacitance | within the kit's limits | 489 slew and 196 capacitance pins | r43 |
 | clock-pin slew, typical corner | at most 150 ps | 444.0 ps on 15 pins | r43 |
-| SRAM clock lead over the registers' mean | at least 0.90 ns | 0.894 ns (u_buf_b2) | make clock-report, r37 |
+| SRAM clock lead over the registers' mean | at least 0.90 ns | 0.894 ns (u_buf_b2) on a final database; 1.149 ns after the tree with SRAM clock buffers | make clock-report, r37; r47 |
 | static IR drop | 3% per rail | passes | signoff ir, r43 |
 | equivalence, crossings, structure, grid, power, SDC, rtl | pass | pass | signoff, r43 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, f05017d |
@@ -62,8 +63,8 @@ edge, whose band S and band M segments are short of tracks (specification,
 Floorplan, Wire demand). It leaves detailed routing with markers, and the
 routed slack, antennas, LVS shorts and DRC follow from it. The tree stage
 loses about 1.2 ns against placement, 0.3 ns of it clock skew between the
-term store's gated registers and the lanes, and the SRAM clock branches
-slow the registers that share them. The release's sign-off command did not
+term store's gated registers and the lanes, and the SRAM clock buffers of
+run r47 have not yet been through sign-off. The release's sign-off command did not
 reach a verdict inside its session.
 
 ## Layout of the repository

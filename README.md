@@ -11,7 +11,7 @@ It is delivered flat, with ten SRAMs, scan and clock gating.
 
 ![placed layout](runs/r39_placed.png)
 
-The figures below are those of this commit's flow (runs r39, r45 and r47)
+The figures below are those of commit 7e9640c's flow (runs r39, r45 and r47)
 and of release run r43
 (`make signoff` on a clean checkout of commit 4d087ff). The picture is the
 placement of run r39, which the release repeats up to global route.
@@ -33,7 +33,7 @@ with its best figure and run, and `runs/runs.rst` holds the run table.
 | synthesized size | at most 184,000 cells | 92,226 logic cells | signoff size, r43, 4d087ff |
 | die area at the outline fixed at RTL freeze | at most 4,031,561 um2 | 2451.84 x 1644.30 um | floorplan, r43 |
 | setup, slow corner, after placement | no worse than -0.36 ns | -0.163 ns (met) | r39, a801c83 |
-| setup, slow corner, after the clock tree | no negative slack | -1.415 ns, TNS -120.9 ns | r47, tree stage of this commit |
+| setup, slow corner, after the clock tree | no negative slack | -1.415 ns, TNS -120.9 ns | r47, 7e9640c |
 | setup and hold at sign-off | no negative slack | setup -7.015 ns slow, -1.115 ns typical; hold -0.027 ns | r43, 4d087ff |
 | global-route overflow | none | 8,947 | r39 and r43 |
 | detailed routing | no router marker | 118,795 markers after two iterations | r43 |

@@ -577,6 +577,14 @@ of its own, sized for capture's input side and the descriptor store at 45%
 density (244 um wide at the count of run r08). This widening of the bands
 into the spine is also a change of the plan's floorplan.
 
+During global placement each SRAM row also belongs to the fence of the
+band that its pins face. In fence mode the placer counts only the fence's
+own fixed instances, so it took the SRAMs for free space: 8,654 cells,
+9% of the design, stood on them, and legalization packed them
+along the pin edges at 80 to 95% density, beside the SRAMs' own pin
+traffic (run r49). With the SRAMs in the fences, 7 cells stand on them and
+the strips beside the pin edges are placed at 51 to 61%.
+
 The SRAMs of rows 1 and 2, and of rows 3 and 4, stand back to back 2.18 um
 apart. Each macro's n-well reaches both of its edges, and the wells of two
 macros must keep the 1.8 um that the kit's rule NW.b1 requires between

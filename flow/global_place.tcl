@@ -1,13 +1,43 @@
 source flow/setup.tcl
 open_stage scan
 
+# memories in the fences
+# In fence mode the placer counts only the fixed instances of the fence itself, so it
+# took the memories for free space: 8,654 cells (9%) ended on them, and
+# legalization then packed them along the memories' pin edges at 80 to 95% density,
+# where global routing overflowed (run r49). Each memory joins the fence of the band that
+# its pins face, so that its area counts there as taken.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_down [expr {[$inst getOrient] eq "R0"}]
+  set facing ""
+  set distance ""
+  foreach band {T M S} {
+    lassign [[odb::dbStringProperty_find $block band_$band] getValue] x0 y0 x1 y1
+    set gap [expr {$pins_down ? [$box yMin] - round($y1 * $dbu) : round($y0 * $dbu) - [$box yMax]}]
+    if {$gap >= 0 && ($distance eq "" || $gap < $distance)} {
+      set facing $band
+      set distance $gap
+    }
+  }
+  if {$facing eq ""} {
+    error "[$inst getName] faces no band"
+  }
+  [$block findGroup $facing] addInst $inst
+  puts "[$inst getName] joins the fence of band $facing"
+}
+
 # initial placement
 # The initial placement ignores the fences, and a cell left deep inside another fence
 # feels no density force there and never leaves. Each cell outside its fence moves to
 # the nearest point of it.
 global_placement -skip_nesterov_place
 
-set block [ord::get_db_block]
 set fences [dict create]
 foreach group [$block getGroups] {
   dict set fences [$group getName] [lmap box [[$group getRegion] getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
@@ -44,6 +74,30 @@ puts "$moved cells moved into their fences"
 # with RSZ-2008 in the fences, and so is routability-driven placement, whose inflation
 # overfills the spine and never settles there; timing is repaired after placement.
 global_placement -skip_initial_place -density 0.60
+
+# cells that global placement left on a memory, which legalization will move off it
+set on_memories 0
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_boxes [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach memory $memory_boxes {
+    if {$x >= [$memory xMin] && $x < [$memory xMax] && $y >= [$memory yMin] && $y < [$memory yMax]} {
+      incr on_memories
+      break
+    }
+  }
+}
+puts "cells on memories after global placement: $on_memories"
 
 # The fences have served global placement. Legalization inside fences crashes in its
 # padding check (signal 11 in dpl::PlacementDRC::checkPadding), so they are removed and

@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/imbabura_sic.sdc
 SETUP := flow/setup.tcl flow/yield_rules.tcl
 
-.PHONY: all views synth global place cts grt route eco final gds signoff power-sources check-power-sources congestion-map picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
+.PHONY: all views synth global place cts grt route eco final gds signoff power-sources check-power-sources congestion-map picture routed-picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
 all: gds views
 
 # Each stage reruns only when the content of its inputs changes. A stage's
@@ -179,6 +179,12 @@ $(FLOW)/placed.png: $(FLOW)/placed.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py
 
 picture: $(FLOW)/placed.png
+
+# the routed layout, from the final GDS
+$(FLOW)/routed.png: $(FLOW)/final.gds flow/routed_picture.py
+	$(PYTHON_EXE) flow/routed_picture.py $(FLOW)/final.gds $(FLOW)/routed.png
+
+routed-picture: $(FLOW)/routed.png
 
 # floorplan and scan targets, on a placed database and on a doctored copy that must fail
 CHECK_ODB ?= $(FLOW)/placed.odb

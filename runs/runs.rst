@@ -9,9 +9,9 @@ ends at global route, slack and area are those at the end of the clock-tree
 stage, with placement parasitics. From run r28 on, the area is the placed
 design area at every stage.
 
-===  ========  ==================  ========  ==========  ======  ========  =======  ==========  =====================================
+===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================
 run  commit    stage reached       WNS ns    TNS ns      hold    overflow  DRC      area um2    record
-===  ========  ==================  ========  ==========  ======  ========  =======  ==========  =====================================
+===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================
 r01  0c8b88c   synthesis           --        --          --      --        --       1,509,895   r01_first_synthesis.rst
 r02  0c8b88c   detailed placement  -4.844    -2,570.9    +0.054  5.3%      --       1,843,025   r02_first_placement.rst
 r03  10fa975   detailed placement  -19.985   -5,423      +0.303  --        --       2,452,912   r03_synthesis_settings_and_fences.rst
@@ -59,4 +59,6 @@ r44  4d087ff   global route        -2.193    -182.6      +0.034  10,692    --   
 r45  4d087ff   global route        -1.393    -113.0      +0.019  9,023     --       2,342,607   r43_release_and_closure_trials.rst
 r46  4d087ff   detailed placement  -3.582    -493.3      --      --        --       2,371,097   r43_release_and_closure_trials.rst
 r47  5376ee2   clock tree          -1.415    -120.9      +0.034  --        --       2,342,607   r43_release_and_closure_trials.rst
-===  ========  ==================  ========  ==========  ======  ========  =======  ==========  =====================================
+r48  79267e0   routing, stopped    -1.415    -120.9      +0.034  9,053     --       2,342,607   r48_release_and_memories_in_fences.rst
+r49  811b9ca   global route        -0.808    -50.5       +0.023  644       --       2,344,517   r48_release_and_memories_in_fences.rst
+===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

@@ -11,16 +11,18 @@ It is delivered flat, with ten SRAMs, scan and clock gating.
 
 ![placed layout](runs/r39_placed.png)
 
-The figures below are those of commit 7e9640c's flow (runs r39, r45 and r47)
-and of release run r43
-(`make signoff` on a clean checkout of commit 4d087ff). The picture is the
-placement of run r39, which the release repeats up to global route.
+The flow's figures below are those of commit 811b9ca (run r49, a trial
+from run r43's scanned netlist at 4 threads, detailed routing at 12), and
+the sign-off figures those of release run r43 (`make signoff` on a clean
+checkout of commit 4d087ff), whose placement had 9% of the cells packed
+along the SRAM pin edges. The picture is the placement of run r39.
 
 The block is not signed off. The RTL is frozen at commit 2691483 and passes
 every bench run and every function check of the sign-off command. The flow
-takes it to a routed database and a GDS, but global routing overflows, so
-detailed routing is stopped with router markers, and timing, routing,
-antennas, LVS and DRC are open. Every open item stands in `signoff/pending`
+takes it to a routed database and a GDS. Global routing now overflows by
+644 only at the rows' west edge (run r49), but no release has yet routed
+and signed off that placement, so timing, routing, antennas, LVS and DRC
+are open. Every open item stands in `signoff/pending`
 with its best figure and run, and `runs/runs.rst` holds the run table.
 
 ## Targets
@@ -32,10 +34,10 @@ with its best figure and run, and `runs/runs.rst` holds the run table.
 | last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, f05017d |
 | synthesized size | at most 184,000 cells | 92,226 logic cells | signoff size, r43, 4d087ff |
 | die area at the outline fixed at RTL freeze | at most 4,031,561 um2 | 2451.84 x 1644.30 um | floorplan, r43 |
-| setup, slow corner, after placement | no worse than -0.36 ns | -0.163 ns (met) | r39, a801c83 |
-| setup, slow corner, after the clock tree | no negative slack | -1.415 ns, TNS -120.9 ns | r47, 7e9640c |
+| setup, slow corner, after placement | no worse than -0.36 ns | +0.045 ns (met) | r49, 811b9ca |
+| setup, slow corner, after the clock tree | no negative slack | -0.808 ns, TNS -50.5 ns | r49, 811b9ca |
 | setup and hold at sign-off | no negative slack | setup -7.015 ns slow, -1.115 ns typical; hold -0.027 ns | r43, 4d087ff |
-| global-route overflow | none | 8,947 | r39 and r43 |
+| global-route overflow | none | 644, at the rows' west edge | r49, 811b9ca |
 | detailed routing | no router marker | 118,795 markers after two iterations | r43 |
 | DRC and LVS of the GDS | no violation | LVS 3,148 shorts; DRC 19,891 (r10), unfinished since | r43; r10 |
 | antennas | no violation | 586 nets | r43 |
@@ -58,14 +60,16 @@ from synthesis to the GDS with an ECO stage, the hand-off views
 (`make views`), the integration notes and the project's own checks, each
 seen to fail on a bad input.
 
-Open: global-route overflow, inside bands T and M and at the rows' west
-edge, whose band S and band M segments are short of tracks (specification,
-Floorplan, Wire demand). It leaves detailed routing with markers, and the
-routed slack, antennas, LVS shorts and DRC follow from it. The tree stage
-loses about 1.2 ns against placement, 0.3 ns of it clock skew between the
-term store's gated registers and the lanes, and the SRAM clock buffers of
-run r47 have not yet been through sign-off. The release's sign-off command did not
-reach a verdict inside its session.
+Open: most of the global-route overflow came from the placer, which in
+fence mode took the SRAMs for free space and left 9% of the cells on them
+for legalization to pack along the pin edges; with the SRAMs in the fences
+(commit 811b9ca) 644 remain, at the rows' west edge, whose band S and band
+M segments are short of tracks (specification, Floorplan, Wire demand). No
+release has yet routed that placement, so the routed slack, antennas, LVS
+shorts and DRC stand at run r43's figures. The tree stage loses about
+0.85 ns against placement, and the SRAM clock buffers of run r47 have not
+yet been through sign-off. No release's sign-off command has reached a
+verdict inside its session.
 
 ## Layout of the repository
 

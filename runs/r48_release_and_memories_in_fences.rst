@@ -144,4 +144,30 @@ d1cc564 (10 of 10 steps, 21 min). Detailed routing of run r49 started at
 ``ANTENNA_ROUNDS=1``); its first iteration left 41,368 markers after 16
 minutes (run r43: 118,795 after two iterations).
 
-Detailed routing was still running when this record was written.
+The router's markers and times by iteration (12 threads):
+
+=========  =======  ========
+iteration  markers  minutes
+=========  =======  ========
+0          41,368   16.1
+1          15,533   15.7
+2          14,342   15.6
+3          875      8.3
+4          504      5.3
+5          369      2.6
+6          323      3.8
+7          255      2.2
+8          227      5.2
+9          203      7.7
+10         160      25.2
+=========  =======  ========
+
+From the third iteration on, what is left lies mostly over rows 3 and 4
+of the west column, at x = 1,100 to 1,200 um: the beamformer's
+``weights_vec`` nets, which cross those rows from band T to band M, on
+Metal4 against the SRAMs' own Metal4 shapes and on TopMetal1 (at the fifth
+iteration 254 of 369 markers on Metal4, 65 on Metal2, 269 shorts and 100
+spacing). The wire-demand count found TopMetal1 over that column short of
+tracks (243 nets on 229). The tenth iteration used little more than one
+thread for 25 minutes. The routing was still running when this record was
+written, so the run has no routed database yet.

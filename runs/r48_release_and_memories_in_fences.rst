@@ -160,6 +160,7 @@ iteration  markers  minutes
 8          227      5.2
 9          203      7.7
 10         160      25.2
+11         143      about 30
 =========  =======  ========
 
 From the third iteration on, what is left lies mostly over rows 3 and 4
@@ -168,6 +169,6 @@ of the west column, at x = 1,100 to 1,200 um: the beamformer's
 Metal4 against the SRAMs' own Metal4 shapes and on TopMetal1 (at the fifth
 iteration 254 of 369 markers on Metal4, 65 on Metal2, 269 shorts and 100
 spacing). The wire-demand count found TopMetal1 over that column short of
-tracks (243 nets on 229). The tenth iteration used little more than one
-thread for 25 minutes. The routing was still running when this record was
+tracks (243 nets on 229). The tenth and eleventh iterations used little more than one
+thread for about half an hour each. The routing was still running when this record was
 written, so the run has no routed database yet.

@@ -38,7 +38,7 @@ with its best figure and run, and `runs/runs.rst` holds the run table.
 | setup, slow corner, after the clock tree | no negative slack | -0.808 ns, TNS -50.5 ns | r49, 811b9ca |
 | setup and hold at sign-off | no negative slack | setup -7.015 ns slow, -1.115 ns typical; hold -0.027 ns | r43, 4d087ff |
 | global-route overflow | none | 644, at the rows' west edge | r49, 811b9ca |
-| detailed routing | no router marker | 160 markers after eleven iterations, not finished (r43: 118,795 after two) | r49, 811b9ca |
+| detailed routing | no router marker | 143 markers after twelve iterations, not finished (r43: 118,795 after two) | r49, 811b9ca |
 | DRC and LVS of the GDS | no violation | LVS 3,148 shorts; DRC 19,891 (r10), unfinished since | r43; r10 |
 | antennas | no violation | 586 nets | r43 |
 | slew and capacitance | within the kit's limits | 489 slew and 196 capacitance pins | r43 |

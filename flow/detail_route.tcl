@@ -2,11 +2,12 @@ source flow/setup.tcl
 open_stage grt
 
 # detailed routing
-# Layers as at global routing; the router's own checker writes its markers. While global
-# routing still overflows, each search iteration takes about 25 minutes with 8 threads
-# and leaves most markers in place (run r10), so the router stops after two
-# (DROUTE_END_ITER, stock 64) and hands on a database in known time.
-set end_iteration 1
+# Layers as at global routing; the router's own checker writes its markers. Without a
+# cap the router fell from 41,368 markers to 203 in ten iterations (1 h 35 min with 12
+# threads, run r49), and then spent about half an hour on each further iteration for a
+# few dozen markers at the crossing of rows 4 and 3. It stops after those ten
+# (DROUTE_END_ITER, stock 64), so that a release run ends inside a working day.
+set end_iteration 9
 if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iteration $::env(DROUTE_END_ITER)
 }

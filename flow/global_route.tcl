@@ -56,6 +56,60 @@ global_route \
   -allow_congestion \
   -verbose
 
+# repair with global-route parasitics
+# The placement estimate misses wires that the route takes round the SRAM rows: in run
+# r49 an o21ai_1 drove 0.325 pF with 4.8 ns of slew and cost 3.6 ns on the worst path,
+# which went from -0.808 ns after the tree to -2.898 ns here. Repair on the route's
+# parasitics brought it to -0.542 ns, hold to +0.050 ns, in 14 minutes (run r52). The
+# resizer routes each net that it changes again by itself; legalization afterwards is
+# routed incrementally, and only new and resized cells move in it.
+estimate_parasitics -global_routing
+proc report_slack {label} {
+  puts $label
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+proc legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file build/flow/congestion.rpt
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+report_slack "before repair"
+set before [cell_masters]
+repair_design
+legalize_new_cells $before
+estimate_parasitics -global_routing
+report_slack "after electrical repair"
+
+set before [cell_masters]
+set_dont_use sg13g2_buf_1
+repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_passes 200
+unset_dont_use sg13g2_buf_1
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+legalize_new_cells $before
+estimate_parasitics -global_routing
+report_slack "after timing repair"
+
 # antennas
 # Diodes are left to the detailed-routing stage. With overflow left, the incremental
 # reroute after 436 diodes here had run 26 minutes, five times the global route, without

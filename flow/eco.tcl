@@ -73,6 +73,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router stopped with DRT-1010 (non-orthogonal wire) on 63 wires that it had written
+# itself, all of them to ports, SRAM pins and tie cells (run r51), so the wires of every
+# such net are routed again too.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} {
+      set edge 1
+      break
+    }
+  }
+  if {$edge} {
+    dict set touched $net 1
+  }
+}
 foreach net [dict keys $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -84,7 +103,10 @@ global_route -end_incremental -allow_congestion
 global_connect
 
 # incremental detailed routing
-set end_iteration 1
+# The first iteration left 9,293 markers after the wires of 3,422 nets at ports, SRAM
+# pins and tie cells were taken up (run r51), so the stage routes as long as the
+# detailed-routing stage does.
+set end_iteration 9
 if {[info exists ::env(DROUTE_END_ITER)]} {
   set end_iteration $::env(DROUTE_END_ITER)
 }

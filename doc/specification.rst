@@ -548,7 +548,7 @@ in five rows flush with the east edge of the core, two to a row with an
 from north    content
 ============  ====================================================
 row 5, N      ``u_inv_x0``, ``u_inv_x1``
-band T        inverse engine
+band T        inverse engine, the beamformer's weights and operands
 row 4, FS     ``u_inv_y0``, ``u_inv_y1``
 row 3, N      ``u_buf_a0``, ``u_buf_a1``
 band M        beamformer, canceller, buffer slices 0 and 1
@@ -567,6 +567,22 @@ rows, which only Metal5 and TopMetal1 can cross. That traffic caused most of
 the global-route overflow of run r06, and moving the selects is a change of
 the plan's floorplan. The input register and the counters stay in the
 spine.
+
+The beamformer's weight registers, the clock gate that loads them, the
+copy of the element index that selects a weight, the element select, the
+difference of a weight's two parts and the three operand registers that
+take the selected weight (``operand_a``, ``operand_b``, ``operand_ab``) are
+placed in band T, next to the engine's pending-term store that the weights
+are loaded from. The floorplan finds them as the weight registers and the
+index copy, every cell that reads only from those, and the operand
+registers. Rows 4 and 3 are then crossed by the 49 operand bits, each from
+a register, in place of the 256 weight bits, whose via stacks at the pin
+edge of row 4 held the router's last markers in run r49. The index copy's
+restart (``snapshot_valid``), the weights' load enable and the gated clock
+of the gain registers, which stay in band M, cross as well. The product
+trees that read the operands stay in band M, so a whole cycle less a
+tree's delay is left for the crossing. This is also a change of the plan's
+floorplan.
 
 Band heights follow each band's synthesized area at about 45%
 density, because scan, padding, the clock tree and repair add about 40% to
@@ -669,6 +685,12 @@ bands, mostly in band M above row 2 and in band T under row 5, where no cut
 of this count applies. The gap of rows 4 and 3 overflows by 118 beside row
 4 although only two counted nets cross there, so that overflow is not
 explained by this count.
+
+With the SRAMs in the placement fences and the beamformer's weights and
+operands in band T (run r54), the west column of rows 4 and 3 carries 96
+nets (42% of its tracks), the west edge of band M 836 nets on 896 tracks
+and that of band S 273 on 193. Global routing then overflows by 197, of
+which the count's boxes hold 145, 137 of it at the rows' west edge.
 
 Power grid and yield rules
 --------------------------

@@ -140,6 +140,69 @@ foreach inst [$block getInsts] {
   }
 }
 
+# beamformer weights
+# The weight registers, the index copy that selects a weight, the select, the
+# difference of a weight's parts and the operand registers that take them join band T,
+# where the engine's pending-term store loads the weights. The 49 operand bits then
+# cross rows 4 and 3 from registers, in place of the 256 weight bits, whose via stacks
+# at the pin edge of row 4 held the router's last markers (run r49). Each moved cell
+# records its band, for the floorplan check.
+set weight_cells [dict create]
+set beamformer_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_beamformer/* $name]} {
+    continue
+  }
+  lappend beamformer_insts $inst
+  if {[regexp {^u_beamformer/(weight|element_weight)\\?\[[0-9]+\\?\]\$} $name] || [string match u_beamformer/u_weights_gate/* $name]} {
+    dict set weight_cells $inst 1
+  }
+}
+proc reads_only_from {inst cells} {
+  set inputs 0
+  set from_cells 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    incr inputs
+    set driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+        if {[dict exists $cells $driver]} {
+          set from_cells 1
+        } elseif {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+          return 0
+        }
+        set driven 1
+      }
+    }
+    if {!$driven} {
+      return 0
+    }
+  }
+  return $from_cells
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst $beamformer_insts {
+    if {![dict exists $weight_cells $inst] && ![[$inst getMaster] isSequential] && [reads_only_from $inst $weight_cells]} {
+      dict set weight_cells $inst 1
+      set grown 1
+    }
+  }
+}
+foreach inst $beamformer_insts {
+  if {[regexp {^u_beamformer/operand_(a|b|ab)\\?\[[0-9]+\\?\]\$} [$inst getName]]} {
+    dict set weight_cells $inst 1
+  }
+}
+puts "beamformer weights: [dict size $weight_cells] cells join band T"
+
 set band_width [expr {2 * $memory_width + $gap}]
 set rows_height [expr {2 * $small_height + 3 * $large_height}]
 # Back-to-back memories stand 1.8 um apart, the NW.b1 spacing of wells on different nets,
@@ -294,6 +357,10 @@ foreach {band patterns} $bands {
       dict set banded [sta::sta_to_db_inst $cell] $band
     }
   }
+}
+foreach inst [dict keys $weight_cells] {
+  dict set banded $inst T
+  odb::dbStringProperty_create $inst band T
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isCore] && ![dict exists $banded $inst]} {

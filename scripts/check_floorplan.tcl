@@ -338,7 +338,19 @@ foreach band {T M S spine} {
     set wide [lmap box $boxes {lassign $box x0 y0 x1 y1; list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]}]
     set members 0
     set outside 0
+    # a cell that the floorplan moved to another band carries that band
     foreach inst $cells {
+      set own [odb::dbStringProperty_find $inst band]
+      if {$own ne "NULL"} {
+        if {[$own getValue] eq $band} {
+          incr members
+          lassign [$inst getLocation] x y
+          if {![inside_any $wide $x $y]} {
+            incr outside
+          }
+        }
+        continue
+      }
       foreach pattern [$units getValue] {
         if {[string match $pattern [$inst getName]]} {
           incr members

@@ -74,10 +74,10 @@ foreach inst [$block getInsts] {
   }
 }
 # The router stopped with DRT-1010 (non-orthogonal wire) on 63 wires that it had written
-# itself, all of them to ports, SRAM pins and tie cells (run r51), so the wires of every
-# such net are routed again too.
+# itself, all of them to ports, SRAM pins and tie cells, and then on an SRAM's clock net
+# (run r51), so the wires of every such net, clock nets included, are routed again too.
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set edge [expr {[llength [$net getBTerms]] > 0}]

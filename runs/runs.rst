@@ -6,8 +6,10 @@ with 5% OCV and 0.2 ns setup uncertainty, hold at the fast corner. Area is
 the synthesized logic area for a synthesis run and OpenROAD's design area
 (report_design_area) after a placement or routing stage. For a run that
 ends at global route, slack and area are those at the end of the clock-tree
-stage, with placement parasitics. From run r28 on, the area is the placed
-design area at every stage.
+stage, with placement parasitics; from run r52 on, when the global-route
+stage repairs, they are those after its repair. From run r28 on, the area
+is the placed design area at every stage. The DRC column holds the
+router's markers where the sign-off DRC has no count.
 
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================
 run  commit    stage reached       WNS ns    TNS ns      hold    overflow  DRC      area um2    record
@@ -61,4 +63,10 @@ r46  4d087ff   detailed placement  -3.582    -493.3      --      --        --   
 r47  5376ee2   clock tree          -1.415    -120.9      +0.034  --        --       2,342,607   r43_release_and_closure_trials.rst
 r48  79267e0   routing, stopped    -1.415    -120.9      +0.034  9,053     --       2,342,607   r48_release_and_memories_in_fences.rst
 r49  811b9ca   global route        -0.808    -50.5       +0.023  644       --       2,344,517   r48_release_and_memories_in_fences.rst
+r50  5c67751   GDS, sign-off run   -3.475    -769.4      -0.062  644       270      2,344,517   r50_release_and_route_repair.rst
+r51  811b9ca   ECO stage, stopped  -3.634    -381.4      -0.084  644       203      2,344,517   r50_release_and_route_repair.rst
+r52  587c157   global route        -0.542    -71.2       +0.050  644       --       2,344,517   r50_release_and_route_repair.rst
+r53  587c157   global route        -1.297    -90.8       +0.050  167       --       2,344,572   r50_release_and_route_repair.rst
+r54  b162f79   global route        -0.503    -75.6       +0.050  197       --       2,345,455   r50_release_and_route_repair.rst
+r55  587c157   global route        -0.542    -71.2       +0.050  644       --       2,344,517   r50_release_and_route_repair.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

@@ -9,21 +9,27 @@ another: MMSE beamforming, hard decisions, cancellation from the stored
 window, and a downdate and correction of the inverse before the next user.
 It is delivered flat, with ten SRAMs, scan and clock gating.
 
-![placed layout](runs/r39_placed.png)
+![routed layout of release run r50](runs/r50_routed.png)
 
-The flow's figures below are those of commit 811b9ca (run r49, a trial
-from run r43's scanned netlist at 4 threads, detailed routing at 12), and
-the sign-off figures those of release run r43 (`make signoff` on a clean
-checkout of commit 4d087ff), whose placement had 9% of the cells packed
-along the SRAM pin edges. The picture is the placement of run r39.
+The sign-off figures below are those of release run r50 (`make signoff`
+at 8 threads on a clean checkout of commit 5c67751), and the picture is
+its routed GDS (Metal2 to Metal4, SRAM outlines). The flow's figures after
+it are those of commit b162f79 (run r54, a trial at 4 threads from the
+release's synthesized netlist).
 
 The block is not signed off. The RTL is frozen at commit 2691483 and passes
-every bench run and every function check of the sign-off command. The flow
-takes it to a routed database and a GDS. Global routing now overflows by
-644 only at the rows' west edge (run r49), but no release has yet routed
-and signed off that placement, so timing, routing, antennas, LVS and DRC
-are open. Every open item stands in `signoff/pending`
-with its best figure and run, and `runs/runs.rst` holds the run table.
+every bench run and every function check of the sign-off command. Release
+run r50 routes the placement with the SRAMs in the fences: detailed
+routing leaves 270 markers, nearly all where the beamformer's weights
+cross rows 4 and 3, and sign-off passes 19 of its checks and fails slack,
+routing, antennas, LVS (3 shorts), electrical limits and clock-pin slew
+(DRC had not finished when this was written). Two later changes address the largest misses: repair at
+global route takes the flow's worst slack from -2.898 ns to -0.542 ns
+(run r52), and the weights and operands in band T take the wires over
+those rows from 243 to 96 and the global-route overflow from 644 to 197
+(run r54). Neither has been through a release yet. Every open item stands
+in `signoff/pending` with its best figure and run, and `runs/runs.rst`
+holds the run table.
 
 ## Targets
 
@@ -34,18 +40,19 @@ with its best figure and run, and `runs/runs.rst` holds the run table.
 | last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, f05017d |
 | synthesized size | at most 184,000 cells | 92,226 logic cells | signoff size, r43, 4d087ff |
 | die area at the outline fixed at RTL freeze | at most 4,031,561 um2 | 2451.84 x 1644.30 um | floorplan, r43 |
-| setup, slow corner, after placement | no worse than -0.36 ns | +0.045 ns (met) | r49, 811b9ca |
-| setup, slow corner, after the clock tree | no negative slack | -0.808 ns, TNS -50.5 ns | r49, 811b9ca |
-| setup and hold at sign-off | no negative slack | setup -7.015 ns slow, -1.115 ns typical; hold -0.027 ns | r43, 4d087ff |
-| global-route overflow | none | 644, at the rows' west edge | r49, 811b9ca |
-| detailed routing | no router marker | 143 markers after twelve iterations, not finished (r43: 118,795 after two) | r49, 811b9ca |
-| DRC and LVS of the GDS | no violation | LVS 3,148 shorts; DRC 19,891 (r10), unfinished since | r43; r10 |
-| antennas | no violation | 586 nets | r43 |
-| slew and capacitance | within the kit's limits | 489 slew and 196 capacitance pins | r43 |
-| clock-pin slew, typical corner | at most 150 ps | 444.0 ps on 15 pins | r43 |
+| setup, slow corner, after placement | no worse than -0.36 ns | +0.045 ns (met); +0.016 ns with the weights in band T | r50, 5c67751; r54, b162f79 |
+| setup, slow corner, after the clock tree | no negative slack | -0.808 ns, TNS -50.5 ns | r50, 5c67751 |
+| setup, slow corner, after global-route repair | no negative slack | -0.503 ns, TNS -75.6 ns, hold +0.050 ns | r54, b162f79 |
+| setup and hold at sign-off | no negative slack | setup -3.475 ns slow (typical and fast met); hold -0.095 ns slow, -0.062 ns fast (14 endpoints) | r50, 5c67751 |
+| global-route overflow | none | 197, at the rows' west edge (r50: 644) | r54, b162f79 |
+| detailed routing | no router marker | 270 markers after ten iterations (r43: 118,795 after two) | r50, 5c67751 |
+| DRC and LVS of the GDS | no violation | LVS 3 shorts; DRC not finished | r50 |
+| antennas | no violation | 431 nets | r50 |
+| slew and capacitance | within the kit's limits | 500 slew and 105 capacitance pins, slow corner | r50 |
+| clock-pin slew, typical corner | at most 150 ps | 155.8 ps on 1 pin | r50 |
 | SRAM clock lead over the registers' mean | at least 0.90 ns | 0.894 ns (u_buf_b2) on a final database; 1.149 ns after the tree with SRAM clock buffers | make clock-report, r37; r47 |
-| static IR drop | 3% per rail | passes | signoff ir, r43 |
-| equivalence, crossings, structure, grid, power, SDC, rtl | pass | pass | signoff, r43 |
+| static IR drop | 3% per rail | passes | signoff ir, r50 |
+| equivalence, crossings, structure, grid, power, SDC, rtl, gate-level simulation, macros | pass | pass | signoff, r50 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, f05017d |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | signoff coverage, f05017d |
 | scan shift through every chain | every bit of all nine chains | passed on the final netlist | make scan-sim, r10 |
@@ -56,20 +63,18 @@ with its best figure and run, and `runs/runs.rst` holds the run table.
 
 Closed: the specification, the bit-exact reference model, the RTL with two
 lanes, the self-checking testbench, the constraints of both modes, the flow
-from synthesis to the GDS with an ECO stage, the hand-off views
+from synthesis to the GDS, the hand-off views
 (`make views`), the integration notes and the project's own checks, each
 seen to fail on a bad input.
 
-Open: most of the global-route overflow came from the placer, which in
-fence mode took the SRAMs for free space and left 9% of the cells on them
-for legalization to pack along the pin edges; with the SRAMs in the fences
-(commit 811b9ca) 644 remain, at the rows' west edge, whose band S and band
-M segments are short of tracks (specification, Floorplan, Wire demand). No
-release has yet routed that placement, so the routed slack, antennas, LVS
-shorts and DRC stand at run r43's figures. The tree stage loses about
-0.85 ns against placement, and the SRAM clock buffers of run r47 have not
-yet been through sign-off. No release's sign-off command has reached a
-verdict inside its session.
+Open: the routed slack, antennas, LVS shorts, routing rules and DRC of
+release run r50, whose last router markers lie where the beamformer's
+weights cross rows 4 and 3. Commits 587c157 (repair at global route) and
+b162f79 (weights and operands in band T) answer the two largest causes,
+and a release of them has not been run. Antenna repair at global route
+did not finish (run r55), and the ECO stage's incremental routing has not
+yet run to its end (run r51). The rows' west edge in bands M and S is
+still short of tracks (specification, Floorplan, Wire demand).
 
 ## Layout of the repository
 
@@ -108,12 +113,11 @@ content changes), runs `signoff run signoff/imbabura_sic.toml`, and then
 the project's own checks: the IR feed points, the three rule reports, the
 outline check, the clock tree report with the SRAM clock lead, the
 hand-off views and the abstract's reserved tracks, the four-state check
-and the scan shift simulation, each with its bad input. Release run r43 took
-4 h 30 min at 8 threads to its GDS, 3 h of it in detailed routing, and
-its sign-off command had not finished DRC after another hour and a half.
-Detailed routing stops after two iterations while global routing overflows
-(`DROUTE_END_ITER`, default 1) and repairs no antennas (`ANTENNA_ROUNDS`,
-default 0). The ECO stage runs only on a route with at most
+and the scan shift simulation, each with its bad input. Release run r50
+took 3 h 13 min at 8 threads to its GDS, 1 h 54 min of it in detailed
+routing, and its sign-off command had given every verdict but DRC after 40 minutes. Detailed routing stops
+after ten iterations (`DROUTE_END_ITER`, default 9) and repairs no
+antennas (`ANTENNA_ROUNDS`, default 0). The ECO stage runs only on a route with at most
 `ECO_MAX_MARKERS` markers (default 1,000). Stage figures in `runs/` name
 their thread count (`NUM_CORES`), since results repeat exactly only at a
 fixed one.

@@ -6,13 +6,15 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # The repair below only pays on a route that the router finished. While detailed routing
-# leaves more markers than ECO_MAX_MARKERS (default 1,000), the stage hands on the routed
-# database unchanged, because every incremental route would first work through those
-# markers again.
+# leaves more markers than ECO_MAX_MARKERS, the stage hands on the routed database
+# unchanged, because every incremental route would first work through those markers
+# again. The limit is -1 by default, so that the stage always hands the database on,
+# because the incremental route after repair counted 1.17 million markers in its first
+# iteration (run r51) and has not yet been made to work.
 set file [open build/flow/route_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $file]]
 close $file
-set max_markers 1000
+set max_markers -1
 if {[info exists ::env(ECO_MAX_MARKERS)]} {
   set max_markers $::env(ECO_MAX_MARKERS)
 }

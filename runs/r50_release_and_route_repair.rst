@@ -90,8 +90,15 @@ stopped once more, on the clock net of ``u_buf_b1``'s SRAM, which the
 stage had left out as a clock net; commit fd7856b takes those up too.
 
 The third attempt (commit fd7856b, 4 threads) passed the point where the
-first two stopped and was still in its first routing iteration when this
-record was written.
+first two stopped, with 4,589 nets to route again, but its first routing
+iteration counted 398,533 markers at 30% and 1,167,920 at 80%, against
+2,152 and 9,293 for the probe, which took up the same wires without any
+repair. The run was stopped after 50 minutes in that iteration. The
+difference between the two is the repair itself (580 cells sized up, 39
+buffers added, legalization with the other cells locked) and the clock
+nets; which of them makes the router fail is not yet known, so the ECO
+stage's repair path is still open, and the stage is used only with its
+marker limit at -1, its default since this run.
 
 Run r52: repair at global route
 -------------------------------

@@ -115,12 +115,14 @@ outline check, the clock tree report with the SRAM clock lead, the
 hand-off views and the abstract's reserved tracks, the four-state check
 and the scan shift simulation, each with its bad input. Release run r50
 took 3 h 13 min at 8 threads to its GDS, 1 h 54 min of it in detailed
-routing, and its sign-off command had given every verdict but DRC after 40 minutes. Detailed routing stops
-after ten iterations (`DROUTE_END_ITER`, default 9) and repairs no
-antennas (`ANTENNA_ROUNDS`, default 0). The ECO stage runs only on a route with at most
-`ECO_MAX_MARKERS` markers (default 1,000). Stage figures in `runs/` name
-their thread count (`NUM_CORES`), since results repeat exactly only at a
-fixed one.
+routing, and its sign-off command had given every verdict but DRC after
+40 minutes. Detailed routing stops after ten iterations
+(`DROUTE_END_ITER`, default 9) and repairs no antennas (`ANTENNA_ROUNDS`,
+default 0). The ECO stage repairs only a route with at most
+`ECO_MAX_MARKERS` markers. The default of -1 hands the routed database on
+unchanged, because the stage's incremental routing after repair does not
+yet work (run r51). Stage figures in `runs/` name their thread count
+(`NUM_CORES`), since results repeat exactly only at a fixed one.
 
 `make views` gathers the GDS, the abstract LEF, Liberty for the slow,
 typical and fast corners, the netlist with and without supplies, the SPEF

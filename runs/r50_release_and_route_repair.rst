@@ -183,8 +183,8 @@ lie in capture, the lanes, the canceller and the sequencer, all within
 change was reviewed (design review, F1 to F4).
 
 Detailed routing of run r54 at 6 threads left 39,310 markers after its
-first iteration (run r49: 41,368) and was still running when this record
-was written.
+first iteration and 15,093 after its second (run r49: 41,368 and 15,533),
+and was still running when this record was written.
 
 Run r55: antenna repair at global route
 ---------------------------------------

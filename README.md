@@ -12,7 +12,8 @@ It is delivered flat, with ten SRAMs, scan and clock gating.
 ![routed layout of release run r50](runs/r50_routed.png)
 
 The sign-off figures below are those of release run r50 (`make signoff`
-at 8 threads on a clean checkout of commit 5c67751), and the picture is
+at 8 threads on a clean checkout of commit 5c67751, with the ECO stage
+handing the routed database on), and the picture is
 its routed GDS (Metal2 to Metal4, SRAM outlines). The flow's figures after
 it are those of commit b162f79 (run r54, a trial at 4 threads from the
 release's synthesized netlist).
@@ -21,15 +22,17 @@ The block is not signed off. The RTL is frozen at commit 2691483 and passes
 every bench run and every function check of the sign-off command. Release
 run r50 routes the placement with the SRAMs in the fences: detailed
 routing leaves 270 markers, nearly all where the beamformer's weights
-cross rows 4 and 3, and sign-off passes 19 of its checks and fails slack,
-routing, antennas, LVS (3 shorts), electrical limits and clock-pin slew
-(DRC had not finished when this was written, and its n-well table found 2,064 NW.b1 markers at the seams of the back-to-back SRAM rows). Two later changes address the largest misses: repair at
-global route takes the flow's worst slack from -2.898 ns to -0.542 ns
-(run r52), and the weights and operands in band T take the wires over
-those rows from 243 to 96 and the global-route overflow from 644 to 197
-(run r54). Neither has been through a release yet. Every open item stands
-in `signoff/pending` with its best figure and run, and `runs/runs.rst`
-holds the run table.
+cross rows 4 and 3, and sign-off passes 20 of its checks and fails slack,
+routing, antennas, LVS (3 shorts), electrical limits and clock-pin slew.
+Its DRC had not finished when this was written, and the DRC's n-well
+table found 2,064 NW.b1 markers at the seams of the back-to-back SRAM
+rows. Two later changes address the largest misses: repair at global
+route takes the flow's worst slack from -2.898 ns to -0.542 ns (run r52),
+and the weights and operands in band T take the wires over those rows from
+243 to 96 and the global-route overflow from 644 to 197 (run r54). Neither
+has been through a release yet. Every open item stands in
+`signoff/pending` with its best figure and run, and `runs/runs.rst` holds
+the run table.
 
 ## Targets
 

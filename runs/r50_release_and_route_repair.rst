@@ -200,4 +200,4 @@ Not run
 -------
 
 Hold, electrical and physical verification of run r54's placement, and a
-release of commits 587c157 to fd7856b.
+release of commits 587c157 to 1306245.

@@ -65,8 +65,11 @@ The worst setup path is run r49's, a term-store entry into lane 0's
 ``op_b_x``, which the global-route stage of commit 5c67751 did not repair
 (run r52 below). The routing markers and the LVS shorts lie where the
 weights cross rows 4 and 3 (runs r53 and r54 below). DRC had not finished when this record was written. Its decks started at
-01:14; four of the maximum rule set passed (in 25 to 38 minutes), and the
-n-well table found 2,064 NW.b1 markers (PWell between n-wells of
+01:14. The front-end table is clean, the back-end table has 40 markers
+where the router left its own (M5.b 17, TM1.b 15, M4.b 5, M2.b, M4.e and
+TV1.a one each), four decks of the maximum rule set passed in 25 to 38
+minutes and two were still running after 110 minutes, and the n-well table
+found 2,064 NW.b1 markers (PWell between n-wells of
 different nets under 1.8 um). Each is a strip 1.66 um wide on the side of
 an SRAM that faces its back-to-back neighbour 2.18 um away, 258 on each
 SRAM of rows 1 to 4 and none on row 5. The macros' n-well reaches

@@ -24,7 +24,8 @@ run r50 routes the placement with the SRAMs in the fences: detailed
 routing leaves 270 markers, nearly all where the beamformer's weights
 cross rows 4 and 3, and sign-off passes 20 of its checks and fails slack,
 routing, antennas, LVS (3 shorts), electrical limits and clock-pin slew.
-Its DRC had not finished when this was written, and the DRC's n-well
+Its DRC had not finished when this was written. Its front end is clean,
+its back end has 40 markers at the router's leftovers, and its n-well
 table found 2,064 NW.b1 markers at the seams of the back-to-back SRAM
 rows. Two later changes address the largest misses: repair at global
 route takes the flow's worst slack from -2.898 ns to -0.542 ns (run r52),
@@ -49,7 +50,7 @@ the run table.
 | setup and hold at sign-off | no negative slack | setup -3.475 ns slow (typical and fast met); hold -0.095 ns slow, -0.062 ns fast (14 endpoints) | r50, 5c67751 |
 | global-route overflow | none | 197, at the rows' west edge (r50: 644) | r54, b162f79 |
 | detailed routing | no router marker | 270 markers after ten iterations (r43: 118,795 after two) | r50, 5c67751 |
-| DRC and LVS of the GDS | no violation | LVS 3 shorts; DRC not finished, 2,064 NW.b1 in its n-well table | r50 |
+| DRC and LVS of the GDS | no violation | LVS 3 shorts; DRC not finished, 2,064 NW.b1 and 40 back-end markers so far | r50 |
 | antennas | no violation | 431 nets | r50 |
 | slew and capacitance | within the kit's limits | 500 slew and 105 capacitance pins, slow corner | r50 |
 | clock-pin slew, typical corner | at most 150 ps | 155.8 ps on 1 pin | r50 |

@@ -12,9 +12,9 @@ export NUM_CORES
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/imbabura_sic.sdc
-SETUP := flow/setup.tcl flow/yield_rules.tcl
+SETUP := flow/setup.tcl flow/rc.tcl flow/yield_rules.tcl
 
-.PHONY: all views synth global place cts grt route eco final gds signoff power-sources check-power-sources congestion-map picture routed-picture check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
+.PHONY: all views synth global place cts grt route eco final gds signoff power-sources check-power-sources congestion-map picture routed-picture rc-correlation check-floorplan check-floorplan-fails early engine-unit ci clean FORCE
 all: gds views
 
 # Each stage reruns only when the content of its inputs changes. A stage's
@@ -186,6 +186,12 @@ $(FLOW)/routed.png: $(FLOW)/final.gds flow/routed_picture.py
 	$(PYTHON_EXE) flow/routed_picture.py $(FLOW)/final.gds $(FLOW)/routed.png
 
 routed-picture: $(FLOW)/routed.png
+
+# the estimates of the global-route stage against the final extraction, slow corner
+# (flow/rc.tcl holds the factors that this measured)
+rc-correlation: $(FLOW)/final.odb
+	$(PYTHON_EXE) scripts/rc_correlation.py $(FLOW)/estimate_placement_slow.spef $(FLOW)/final.spef --scale 1.12
+	$(PYTHON_EXE) scripts/rc_correlation.py $(FLOW)/estimate_grt_slow.spef $(FLOW)/final.spef --scale 1.12
 
 # floorplan and scan targets, on a placed database and on a doctored copy that must fail
 CHECK_ODB ?= $(FLOW)/placed.odb

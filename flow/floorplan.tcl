@@ -9,7 +9,7 @@ read_verilog build/flow/synth.v
 link_design imbabura_sic
 read_constraints
 check_constraints
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -134,5 +134,9 @@ report_tns -digits 3 >> $report
 puts [exec grep "^worst slack\\|^tns" $report]
 report_unit_slack build/flow/grt_units.rpt
 
+# both estimates of every net, for their correlation with the extraction (flow/rc.tcl)
+estimate_parasitics -placement -spef_file build/flow/estimate_placement.spef
+estimate_parasitics -global_routing -spef_file build/flow/estimate_grt.spef
+
 write_guides build/flow/route.guide
 write_db build/flow/grt.odb

@@ -80,7 +80,7 @@ proc open_stage {name} {
   read_db build/flow/$name.odb
   read_constraints
   uplevel #0 {
-    source $platform/setRC.tcl
+    source flow/rc.tcl
     source flow/yield_rules.tcl
   }
 }

@@ -22,6 +22,10 @@ if {$markers > $max_markers} {
 }
 
 # parasitics of the routed wires, extracted in a session of their own
+# The placement estimate goes first, so that the resizer estimates each net that it
+# changes; with the extracted parasitics alone it times a changed net without its wire
+# (EST-0027), and took out buffers that long nets needed.
+estimate_parasitics -placement
 read_corner_parasitics build/flow/routed
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -115,6 +119,43 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 }
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 
+# slew and capacitance left by repair_design
+# repair_design counted one slew violation on the extracted parasitics of run r56's
+# route, where the timer read 41 pins over, and left the beamformer's gain-tree net
+# (an xnor2_1 into 37 loads, 3.83 ns of slew) and 37 nets over their capacitance limit
+# (run r58). Each net that the timer still reads over a limit is repaired on its own, with
+# margins, since the resizer places its buffers by the estimate of the net's wire.
+proc repair_limit_nets {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [utl::redirectStringEnd]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        error "no pin read from the limit report line: $line"
+      }
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  if {[string match "*VIOLATED*" $text] && [llength $nets] == 0} {
+    error "no net read from the limit report"
+  }
+  set nets [lsort -unique $nets]
+  puts "eco: [llength $nets] nets over the slew or capacitance limit"
+  foreach name $nets {
+    rsz::repair_net_cmd [get_nets $name] 0 20 30
+  }
+}
+
+# hold margin
+# An input timed from a register's clock pin (-reference_pin) gets that pin's arrival at
+# the fast corner 25 ps later in this session, with both corners loaded, than in
+# sign-off, which loads one: snap_data[181] read +0.013 ns here and -0.012 ns there
+# (run r58, margin 0.03 ns).
+set hold_margin 0.06
+
 # diodes, slew, capacitance, setup and hold
 # Diodes go in first, while the wires that the antenna check reads are as routed. The
 # detailed-routing stage leaves its antennas, because each repair costs another routing
@@ -123,9 +164,11 @@ eco_round {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   set_dont_use sg13g2_buf_1
   repair_design
+  repair_limit_nets
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200
   unset_dont_use sg13g2_buf_1
-  repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_limit_nets
 }
 
 # antennas left by the new wires

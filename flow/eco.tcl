@@ -160,8 +160,12 @@ set hold_margin 0.06
 # Diodes go in first, while the wires that the antenna check reads are as routed. The
 # detailed-routing stage leaves its antennas, because each repair costs another routing
 # pass there.
+# The diodes change nets outside the resizer, which then stops on their stale estimates
+# (EST-0104), so both parasitics are read again after them.
 eco_round {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
+  estimate_parasitics -placement
+  read_corner_parasitics build/flow/routed
   set_dont_use sg13g2_buf_1
   repair_design
   repair_limit_nets

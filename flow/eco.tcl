@@ -169,7 +169,9 @@ eco_round {
   set_dont_use sg13g2_buf_1
   repair_design
   repair_limit_nets
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200
+  # Removing a buffer merges two nets, whose global routes the incremental router of a
+  # routed database does not hold: it stopped with GRT-0703 (run r61).
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal
   unset_dont_use sg13g2_buf_1
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   repair_limit_nets

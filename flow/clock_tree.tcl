@@ -49,6 +49,114 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# registers hung on the tree's upper levels
+# The tree builder gives a cluster of one sink no leaf buffer: the register hangs on a
+# branch net among the next level's buffers, whose wire reaches them hundreds of um
+# away. Such a register on a level-7 net (eight buffer loads, 450 um) saw 184 ps of clock
+# slew at the typical corner against 150 ps (run r56). Each register clock pin on a net
+# that also drives tree buffers gets a leaf buffer of its own beside it, as every other
+# register has; legalization below moves it into a free site.
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set hung {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      # the tree's dummy loads, which balance a leaf net's capacitance, drive no net
+      if {[[[$iterm getInst] findITerm X] getNet] ne "NULL"} {
+        incr buffers
+      }
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$buffers > 0} {
+    lappend hung {*}$sinks
+  }
+}
+foreach iterm $hung {
+  set inst [$iterm getInst]
+  set name leafbuf_[string map {/ _ [ _ ] _} [$inst getName]]
+  set leaf [odb::dbInst_create $block $leaf_master $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  set net [$iterm getNet]
+  $iterm disconnect
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $leaf_net
+  $iterm connect $leaf_net
+  $leaf setLocation {*}[$inst getLocation]
+  $leaf setPlacementStatus PLACED
+  puts "[$inst getName] hung on [$net getName]: leaf buffer $name"
+}
+puts "registers hung on the tree's upper levels: [llength $hung]"
+
+# sinks far from their tree buffer
+# Sink clustering leaves a few sinks on a leaf net far from its buffer: four clk_reg
+# synchronizer flops 590 to 880 um from theirs, and two accumulator row gates 780 um from
+# theirs, with 260 to 310 ps of clock slew at the typical corner by the placement
+# estimate (commit 5794b77 on run r63's placement), where sinks within 400 um read at most
+# 110 ps. Each sink over 400 um from its net's driver gets a repeater beside it, shared by
+# such sinks of the same net within 60 um of it, up to eight.
+set far_limit [expr {400 * [$block getDbUnitsPerMicron]}]
+set near_limit [expr {60 * [$block getDbUnitsPerMicron]}]
+set far {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $far_limit} {
+      lappend far [list $net $iterm $x $y [expr {$distance / [$block getDbUnitsPerMicron]}]]
+    }
+  }
+}
+set repeaters {}
+foreach sink $far {
+  lassign $sink net iterm x y distance
+  set repeater ""
+  foreach candidate $repeaters {
+    lassign $candidate candidate_net inst rx ry
+    if {$candidate_net eq $net && abs($x - $rx) + abs($y - $ry) <= $near_limit
+        && [llength [[[$inst findITerm X] getNet] getITerms]] <= 8} {
+      set repeater $inst
+      break
+    }
+  }
+  if {$repeater eq ""} {
+    set name farbuf_[llength $repeaters]_[string map {/ _ [ _ ] _} [$net getName]]
+    set repeater [odb::dbInst_create $block $leaf_master $name]
+    set repeater_net [odb::dbNet_create $block ${name}_net]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $repeater_net
+    $repeater setLocation {*}[[$iterm getInst] getLocation]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters [list $net $repeater $x $y]
+  }
+  $iterm disconnect
+  $iterm connect [[$repeater findITerm X] getNet]
+  puts "[[$iterm getInst] getName] [format %.0f $distance] um from the driver of [$net getName]: repeater [$repeater getName]"
+}
+puts "sinks over 400 um from their tree buffer: [llength $far], [llength $repeaters] repeaters"
 estimate_parasitics -placement
 
 # memory clock branches

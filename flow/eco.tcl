@@ -178,7 +178,9 @@ eco_round {
 }
 
 # antennas left by the new wires
-set rounds 1
+# Each round inserts diodes only on the nets that still break a rule and routes them
+# again; after one such round two nets were left (run r58), so up to three are run.
+set rounds 3
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
   set rounds $::env(ECO_ANTENNA_ROUNDS)
 }

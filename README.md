@@ -119,7 +119,7 @@ routing, and its sign-off command had given every verdict but DRC after
 default 0). The ECO stage repairs a route with at most
 `ECO_MAX_MARKERS` markers (default 1,000) on extracted parasitics, inserts
 diodes, and routes the changed nets again (`ECO_ANTENNA_ROUNDS` further
-diode rounds, default 1). Stage figures in `runs/` name their thread count
+diode rounds, default 3). Stage figures in `runs/` name their thread count
 (`NUM_CORES`), since results repeat exactly only at a fixed one.
 
 `make views` gathers the GDS, the abstract LEF, Liberty for the slow,

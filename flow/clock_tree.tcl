@@ -50,6 +50,25 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# clock gates cloned by the tree builder
+# The tree builder clones a clock gate with many sinks under the name clone_N_ followed by
+# the gate's hierarchical name, slashes included. Extraction writes that name, and the
+# timer then finds neither the instance nor its net in the SPEF, so the gate's pins and
+# its clock net stayed without parasitics (run r63). The clones and their nets take names
+# without slashes.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]] && [string first / [$inst getName]] >= 0} {
+    puts "cloned clock gate [$inst getName] renamed"
+    $inst rename [string map {/ _} [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clonenet_* [$net getName]] && [string first / [$net getName]] >= 0} {
+    $net rename [string map {/ _} [$net getName]]
+  }
+}
+
 # registers hung on the tree's upper levels
 # The tree builder gives a cluster of one sink no leaf buffer: the register hangs on a
 # branch net among the next level's buffers, whose wire reaches them hundreds of um
@@ -190,19 +209,25 @@ proc ungated {inst} {
 }
 
 set branches {}
+set tree_arrivals [dict create]
 foreach inst [$block getInsts] {
   set output [$inst findITerm X]
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
   set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-  if {$arrival <= $target && $arrival > $target - 0.3 && [ungated $inst]} {
+  if {![ungated $inst]} {
+    continue
+  }
+  dict set tree_arrivals $inst $arrival
+  if {$arrival <= $target && $arrival > $target - 0.3} {
     lappend branches $inst
   }
 }
 puts "memory clock target [format %.3f $target] ns, [llength $branches] branch buffers"
 
 set old_nets {}
+set memory_branch [dict create]
 foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   set clock_pin [[sta::sta_to_db_inst $memory] findITerm A_CLK]
   lassign [$clock_pin getAvgXY] found x y
@@ -229,7 +254,48 @@ foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   lappend old_nets [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $branch_net
+  dict set memory_branch [get_full_name $memory] [list $repeater $branch]
   puts "[get_full_name $memory] clocked from [[lindex $best 1] getName], [format %.0f [expr {[lindex $best 0] / 1000.0}]] um away"
+}
+
+# The branch's wire to a far SRAM pin takes part of the lead: after the ECO stage of run
+# r63 the SRAM on the branch whose pin lay 1,229 um from its tree buffer led by 0.896 ns
+# at the slow corner, against 0.90 ns. The lead of each SRAM is read here with its wire,
+# and an SRAM that leads by less than 1.15 ns moves to the nearest tree buffer that
+# arrives earlier by the shortfall (within 0.3 ns more), up to three times.
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+estimate_parasitics -placement
+foreach memory [dict keys $memory_branch] {
+  lassign [dict get $memory_branch $memory] repeater branch
+  for {set move 0} {1} {incr move} {
+    set lead [expr {$register_mean - [get_property [get_pins $memory/A_CLK] arrival_max_rise]}]
+    if {$lead >= 1.15 || $move == 3} {
+      break
+    }
+    set latest [expr {[dict get $tree_arrivals $branch] - (1.15 - $lead)}]
+    lassign [[[sta::sta_to_db_inst [get_cells $memory]] findITerm A_CLK] getAvgXY] found x y
+    set best ""
+    dict for {inst arrival} $tree_arrivals {
+      if {$arrival > $latest || $arrival <= $latest - 0.3 || [llength [[[$inst findITerm X] getNet] getITerms]] > 8} {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $inst]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set branch [lindex $best 1]
+    [$repeater findITerm A] disconnect
+    [$repeater findITerm A] connect [[$branch findITerm X] getNet]
+    $repeater setLocation {*}[$branch getLocation]
+    estimate_parasitics -placement
+    puts "$memory led by [format %.3f $lead] ns: moved to [$branch getName], [format %.0f [expr {[lindex $best 0] / 1000.0}]] um away"
+  }
+  puts "$memory leads the registers' mean by [format %.3f $lead] ns"
 }
 
 # tree buffers that drove only SRAMs have no load left

@@ -156,6 +156,45 @@ proc repair_limit_nets {} {
 # (run r58, margin 0.03 ns).
 set hold_margin 0.06
 
+# delay cells with hold to spare on failing setup paths
+# Hold repair at global route sizes its delay cells by the estimate, and on the routed
+# database they can give far more delay than hold needs: on run r63's route two
+# sg13g2_dlygate4sd3_1 in front of an SRAM's address pin gave 2.2 ns at the slow corner
+# and left 0.70 ns of hold slack at the fast corner, and the path missed setup by 0.90 ns
+# after the stage. A delay cell on a path that misses setup steps to the next faster cell
+# of the ladder while its output keeps the hold margin at both corners and its setup
+# slack improves. The masters change in place, so no net changes.
+proc trim_delay_cells {margin} {
+  set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4}
+  set steps 0
+  set cells 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_dlygate*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set step [lsearch $ladder [get_property $cell ref_name]]
+    if {$step < 0} {
+      error "delay cell [get_full_name $cell] is not on the ladder"
+    }
+    set stepped 0
+    while {$step < [llength $ladder] - 1} {
+      set setup [get_property $output slack_max]
+      if {$setup >= 0} {
+        break
+      }
+      set master [get_property $cell ref_name]
+      replace_cell $cell [lindex $ladder [expr {$step + 1}]]
+      if {[get_property $output slack_min] < $margin || [get_property $output slack_max] <= $setup} {
+        replace_cell $cell $master
+        break
+      }
+      incr step
+      incr steps
+      set stepped 1
+    }
+    incr cells $stepped
+  }
+  puts "eco: $cells delay cells made faster by $steps steps"
+}
+
 # diodes, slew, capacitance, setup and hold
 # Diodes go in first, while the wires that the antenna check reads are as routed. The
 # detailed-routing stage leaves its antennas, because each repair costs another routing
@@ -169,11 +208,13 @@ eco_round {
   set_dont_use sg13g2_buf_1
   repair_design
   repair_limit_nets
+  trim_delay_cells $hold_margin
   # Removing a buffer merges two nets, whose global routes the incremental router of a
   # routed database does not hold: it stopped with GRT-0703 (run r61).
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal
   unset_dont_use sg13g2_buf_1
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  trim_delay_cells $hold_margin
   repair_limit_nets
 }
 

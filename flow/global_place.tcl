@@ -37,23 +37,9 @@ foreach inst [$block getInsts] {
 # them, 79 outputs left straight from their registers and 22 inputs met logic directly
 # (release run r63). Each input and output gets a buffer here, which placement puts
 # beside its pin; the clock ports keep their tree.
-# They are kept from the resizer's buffer removal by dont_touch; repair may still buffer
-# the nets behind them.
+# (Marked dont_touch, they stopped repair_design, which then could not buffer a net in
+# front of them: RSZ-3006.)
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_4"} {
-      [$iterm getInst] setDoNotTouch 1
-      incr port_buffers
-    }
-  }
-}
-puts "port buffers: $port_buffers"
 
 # initial placement
 # The initial placement ignores the fences, and a cell left deep inside another fence

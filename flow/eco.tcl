@@ -230,6 +230,53 @@ for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   }
 }
+
+# nets at the router's last markers
+# The router's last iterations leave a few markers where it keeps the same wires: a
+# signal net through a supply strap's via on Metal4, two nets of u_capture on Metal2,
+# a net against an SRAM's obstruction (run r66). Each signal net named at a marker has
+# its wires taken up and is routed afresh, at most twice.
+proc marker_nets {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach source [lrange [split [string trim $line]] 1 end] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+set block [ord::get_db_block]
+for {set round 1} {$round <= 2} {incr round} {
+  set names [marker_nets build/flow/eco_drc.rpt]
+  if {[llength $names] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the marker report names net $name, which the database does not hold"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $names] nets at router markers routed afresh: $names"
+  global_route -end_incremental -allow_congestion
+  detailed_route \
+    -output_drc build/flow/eco_drc.rpt \
+    -droute_end_iter $::end_iteration \
+    -verbose 1
+}
 check_antennas -report_file build/flow/eco_antennas.rpt
 
 write_db build/flow/eco.odb

@@ -72,4 +72,12 @@ r55  587c157   global route        -0.542    -71.2       +0.050  644       --   
 r56  1d3c8c8   GDS, sign-off run   -1.440    -429.8      -0.064  197       12       2,345,455   r56_release_and_eco_routing.rst
 r57  10afd89   ECO stage, stopped  -3.634    -381.4      -0.084  644       186      2,344,517   r56_release_and_eco_routing.rst
 r58  f88d409   ECO stage, final    -0.712    -55.7       +0.010  197       31       2,345,455   r56_release_and_eco_routing.rst
+r60  70328b4   routing, stopped    -0.703    -79.4       +0.050  166       --       --          r60_calibrated_parasitics_and_eco.rst
+r61  5794b77   ECO stage, stopped  --        --          --      197       --       --          r60_calibrated_parasitics_and_eco.rst
+r62  58c2c1d   global route, stop  -0.941    -27.7       +0.027  168       --       --          r60_calibrated_parasitics_and_eco.rst
+r63  5794b77   GDS, sign-off run   -0.904    -11.6       +0.059  168       5        2,556,448   r60_calibrated_parasitics_and_eco.rst
+r64  832b313   global route        -1.247    -46.2       +0.050  157       --       --          r60_calibrated_parasitics_and_eco.rst
+r65  5794b77   placed, DRC only    --        --          --      --        --       --          r60_calibrated_parasitics_and_eco.rst
+r66  a3c9a9f   ECO stage, final    -0.418    -9.3        +0.058  168       17       --          r60_calibrated_parasitics_and_eco.rst
+r67  a8abaec   ECO markers, final  -0.419    -9.3        +0.058  168       0        2,556,100   r60_calibrated_parasitics_and_eco.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

@@ -260,7 +260,14 @@ antenna         2 nets (ratios 379.3 and 291.4 against 200)
 routing         3 of 7 items fail, all at one net, ``net14648``, shorted to a
                 VSS strap's via on Metal4
 lvs             the same short; the other ten items pass
+drc             no verdict: see below
 ==============  =================================================================
+
+Its DRC had run 40 minutes when the kernel stopped the sign-off command for
+want of memory: the DRC of run r67 and a partial sign-off run on run r67's
+database had been started beside it, and the decks take 2 to 5 GB each. No
+DRC verdict of a routed GDS exists yet. Two sign-off runs with DRC do not
+fit side by side on this machine's 47 GB.
 
 Run r66: the ECO stage with delay-cell steps on run r63's route
 -----------------------------------------------------------------
@@ -292,3 +299,24 @@ went::
 and stopped with no marker after 15 minutes; no net broke an antenna rule.
 The final stage on that database read -0.419 ns (TNS -9.35 ns) and hold
 +0.058 ns.
+
+On the GDS of that database, ``signoff run --only
+slack,electrical,clocks,antenna,routing,lvs -j 6`` gave:
+
+==============  =================================================================
+check           result
+==============  =================================================================
+routing         every item passes
+antenna         passes
+lvs             every item passes (the SRAMs are the kit's black boxes)
+slack           setup -0.419 ns slow (64 of 23,354 endpoints, TNS -9.35 ns),
+                ``u_capture/gap[0]`` into ``u_buf_a2``'s address pin; hold
+                passes at every corner
+electrical      7 pins over the capacitance limit (worst 321.0 fF against
+                300 fF); 87 ports without a buffer
+clocks          clock-pin slew 160.2 ps on 6 pins, as in run r63
+==============  =================================================================
+
+The items that failed only because their pending row had nothing left to
+hold (routing, antenna, LVS) are not counted as failures here. Its DRC
+(``--only drc -j 4``) had not finished when this record was written.

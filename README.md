@@ -20,9 +20,11 @@ on that release's databases.
 **The block is not signed off.** The RTL is frozen at commit 2691483 and
 passes every bench run and every function check of the sign-off command.
 Run r63 fails six of the command's checks (slack, electrical, clocks,
-antenna, routing, LVS), and its DRC had not finished when this was
-written. Every open item stands in `signoff/pending` with its best figure
-and run; `runs/runs.rst` holds the run table and the records.
+antenna, routing, LVS); its DRC was stopped when the machine ran out of
+memory. On run r63's route, the ECO stage of the later commits a3c9a9f and
+a8abaec (run r67) passes routing, antennas and LVS, and leaves setup at
+-0.419 ns, clock-pin slew and capacitance open. Every open item stands in
+`signoff/pending` with its best figure and run; `runs/runs.rst` holds the run table and the records.
 
 ## Targets
 
@@ -36,12 +38,12 @@ and run; `runs/runs.rst` holds the run table and the records.
 | setup, slow corner, after placement | no worse than -0.36 ns | -0.436 ns, TNS -7.3 ns (36 endpoints), read with estimates scaled to the extraction; +0.016 ns with the kit's estimate (r56) | r63, 5794b77 |
 | setup, slow corner, after the clock tree | no negative slack | -0.941 ns, TNS -27.7 ns; -0.884 ns with commit 832b313 (r64) | r63, 5794b77 |
 | setup, slow corner, after global-route repair | no negative slack | -0.597 ns, TNS -54.6 ns, hold +0.050 ns | r63, 5794b77 |
-| setup and hold at sign-off | no negative slack | setup -0.904 ns slow (71 endpoints, TNS -11.58 ns), typical and fast met; hold met at every corner; -0.418 ns by the flow's timing with the ECO stage of a3c9a9f (r66) | r63, 5794b77 |
+| setup and hold at sign-off | no negative slack | setup -0.904 ns slow (71 endpoints, TNS -11.58 ns), typical and fast met; hold met at every corner; -0.419 ns (64 endpoints, TNS -9.35 ns), hold met, with the ECO stage of a3c9a9f and a8abaec (r67) | r63, 5794b77; r67 |
 | global-route overflow | none | 168, at the rows' west edge | r63, 5794b77 |
 | detailed routing | no router marker | 28 markers after ten iterations, 5 after the ECO stage; none after the marker round of a8abaec on run r66's database (r67) | r63, 5794b77; r67 |
-| DRC and LVS of the GDS | no violation | LVS 1 short (at the last router marker); DRC not finished | r63 |
-| antennas | no violation | 2 nets; none by the flow's check with three diode rounds (r66) | r63; r66, 6539ef0 |
-| slew, capacitance and fanout | within the kit's limits | 8 capacitance pins (worst 320.9 fF against 300), no slew or fanout miss; 87 ports without a buffer | r63 |
+| DRC and LVS of the GDS | no violation | LVS 1 short (at the last router marker), passes on r67; DRC of a routed GDS not yet finished | r63; r67 |
+| antennas | no violation | 2 nets; passes with three diode rounds (r67) | r63; r67 |
+| slew, capacitance and fanout | within the kit's limits | 8 capacitance pins (worst 320.9 fF against 300), no slew or fanout miss; 87 ports without a buffer; 7 pins on r67 | r63; r67 |
 | clock-pin slew, typical corner | at most 150 ps | 159.8 ps on 6 pins; none over 120 ps by the placement estimate with d4a92cd (r64) | r63 |
 | SRAM clock lead over the registers' mean | at least 0.90 ns | 0.896 ns (u_buf_a2), slow corner; 1.16 to 1.68 ns by the placement estimate with 832b313 (r64) | make clock-report, r63 |
 | static IR drop | 3% per rail | passes | signoff ir, r63 |
@@ -63,10 +65,12 @@ checks, each seen to fail on a bad input.
 Open: the routed setup slack, capacitance and port buffers, clock-pin
 slew, antennas, the last router marker and the LVS short at it, DRC, the
 clock nets' pieces on Metal2 and Metal3, and the SRAM clock lead of one
-SRAM. Commits d4a92cd, 832b313, 6539ef0, a3c9a9f, 7be9a5e and a8abaec
-answer all but DRC, setup and the clock-layer pieces in trial runs on
-release run r63's databases, and take setup to -0.419 ns there; they have
-not yet been through a release.
+SRAM. On release run r63's databases, later commits answer the antennas,
+the router marker and the LVS short on its route and take setup to
+-0.419 ns there (6539ef0, a3c9a9f, a8abaec; run r67), and answer the
+clock-pin slew, the SRAM lead and the cloned clock gate at the tree stage
+(d4a92cd, 832b313; run r64) and the port buffers at global placement
+(7be9a5e). None of them has been through a release yet.
 
 ## Layout of the repository
 

@@ -320,3 +320,18 @@ clocks          clock-pin slew 160.2 ps on 6 pins, as in run r63
 The items that failed only because their pending row had nothing left to
 hold (routing, antenna, LVS) are not counted as failures here. Its DRC
 (``--only drc -j 4``) had not finished when this record was written.
+
+Run r68: via in pin for the clock nets' pin access
+--------------------------------------------------
+
+The clock-layer report's 1,554 pieces on run r67's database lie at the
+tree buffers' pins: 1,196 within 10 um of a load pin and 334 of a driver
+pin, 18 farther, at a median distance of 1.5 um (90% within 6.3 um). They
+are the router's jogs on Metal2 and Metal3 between a pin on Metal1 and the
+Metal4 track. Run r68 routed run r63's global-route database again (commit
+28d40aa with two options added to the detailed-routing stage), with
+vias allowed inside Metal1 pins (``-via_in_pin_bottom_layer Metal1
+-via_in_pin_top_layer Metal1``, 8 threads), which the flow's platform settings
+leaves commented out. The router stopped at once with DRT-0073 (no access
+point for the A pin of ``sg13g2_nand4_1``), since the option applies to
+every net. The pieces stay open.

@@ -82,6 +82,10 @@ for {set round 1} {$round <= 2} {incr round} {
     if {![regexp {^\s+\d+\s+[\d.]+\s+[\d.]+\s+[\d.]+\s+[\d.]+\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> pin_name master]} {
       continue
     }
+    # a path's port line, "name (in)" or "name (out)", names no driver cell
+    if {$master in {in out}} {
+      continue
+    }
     incr drivers
     if {[dict exists $seen $pin_name] || [regexp {^sg13g2_((buf|inv)_(4|8|16)|sdf|df|dl)} $master]} {
       continue

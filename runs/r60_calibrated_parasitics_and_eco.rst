@@ -335,3 +335,16 @@ vias allowed inside Metal1 pins (``-via_in_pin_bottom_layer Metal1
 leaves commented out. The router stopped at once with DRT-0073 (no access
 point for the A pin of ``sg13g2_nand4_1``), since the option applies to
 every net. The pieces stay open.
+
+Run r69: placement with port buffers
+------------------------------------
+
+Run r69 is ``make cts NUM_CORES=8`` of commit ffd4861, the first with a
+buffer on every port. Global placement inserted 244 input and 60 output
+buffers. The placement stage's timing repair ended at -0.973 ns
+(TNS -285.4 ns, 196 endpoints), worst at the output ``sym_data[39]``,
+against -0.436 ns without port buffers (run r63), and the stage then
+stopped in its long-wire step, which read the port line of a failing path
+(``test_mode (in)``) as a driver pin. Commit 0ca4023 skips port lines; the
+cost of the output buffers on the ``sym_*`` paths (3.2 ns budget outside
+the block) has not been read yet.

@@ -81,4 +81,5 @@ r65  5794b77   placed, DRC only    --        --          --      --        --   
 r66  a3c9a9f   ECO stage, final    -0.418    -9.3        +0.058  168       17       --          r60_calibrated_parasitics_and_eco.rst
 r67  a8abaec   GDS, sign-off part  -0.419    -9.3        +0.058  168       0        2,556,100   r60_calibrated_parasitics_and_eco.rst
 r68  28d40aa   routing, stopped    --        --          --      168       --       --          r60_calibrated_parasitics_and_eco.rst
+r69  ffd4861   placement, stopped  -0.973    -285.4      --      --        --       --          r60_calibrated_parasitics_and_eco.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

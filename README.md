@@ -70,7 +70,8 @@ the router marker and the LVS short on its route and take setup to
 -0.419 ns there (6539ef0, a3c9a9f, a8abaec; run r67), and answer the
 clock-pin slew, the SRAM lead and the cloned clock gate at the tree stage
 (d4a92cd, 832b313; run r64) and the port buffers at global placement
-(7be9a5e). None of them has been through a release yet.
+(7be9a5e, whose placement read -0.973 ns at the output `sym_data[39]`,
+run r69). None of them has been through a release yet.
 
 ## Layout of the repository
 

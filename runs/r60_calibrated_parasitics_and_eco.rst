@@ -318,8 +318,13 @@ clocks          clock-pin slew 160.2 ps on 6 pins, as in run r63
 ==============  =================================================================
 
 The items that failed only because their pending row had nothing left to
-hold (routing, antenna, LVS) are not counted as failures here. Its DRC
-(``--only drc -j 4``) had not finished when this record was written.
+hold (routing, antenna, LVS) are not counted as failures here. Its DRC with
+the kit's extra rules (``--only drc -j 4``) ran 50 minutes without ending
+its four slowest decks and was stopped to free memory; a second DRC run
+with ``[decks] extra_rules = false``, as the command's release bar runs a
+block of over 10,000 cells, passed every rule of the kit's main decks in
+16 minutes on 4 cores (its note: extra rules not run, density not
+checked, the SRAMs are the kit's black boxes).
 
 Run r68: via in pin for the clock nets' pin access
 --------------------------------------------------

@@ -86,3 +86,10 @@ reason = "no register has a writable bit above bit 5 (interface, Registers)"
 what = "unread_input"
 names = ["desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]"]
 reason = "descriptor beat bits 29 to 24 are reserved and ignored (interface, Descriptors)"
+
+# DRC runs the kit's main rule decks. The kit's extra rules are left out, as the command's
+# release bar leaves them out for a block of over 10,000 cells: on this die two of their
+# decks had not ended after 2 h 40 min (release run r56), while the main decks took
+# 16 minutes on 4 cores (run r67).
+[decks]
+extra_rules = false

@@ -22,8 +22,8 @@ passes every bench run and every function check of the sign-off command.
 Run r63 fails six of the command's checks (slack, electrical, clocks,
 antenna, routing, LVS); its DRC was stopped when the machine ran out of
 memory. On run r63's route, the ECO stage of the later commits a3c9a9f and
-a8abaec (run r67) passes routing, antennas and LVS, and leaves setup at
--0.419 ns, clock-pin slew and capacitance open. Every open item stands in
+a8abaec (run r67) passes routing, antennas, LVS and DRC, and leaves setup
+at -0.419 ns, clock-pin slew, capacitance and port buffers open. Every open item stands in
 `signoff/pending` with its best figure and run; `runs/runs.rst` holds the run table and the records.
 
 ## Targets
@@ -41,7 +41,7 @@ a8abaec (run r67) passes routing, antennas and LVS, and leaves setup at
 | setup and hold at sign-off | no negative slack | setup -0.904 ns slow (71 endpoints, TNS -11.58 ns), typical and fast met; hold met at every corner; -0.419 ns (64 endpoints, TNS -9.35 ns), hold met, with the ECO stage of a3c9a9f and a8abaec (r67) | r63, 5794b77; r67 |
 | global-route overflow | none | 168, at the rows' west edge | r63, 5794b77 |
 | detailed routing | no router marker | 28 markers after ten iterations, 5 after the ECO stage; none after the marker round of a8abaec on run r66's database (r67) | r63, 5794b77; r67 |
-| DRC and LVS of the GDS | no violation | LVS 1 short (at the last router marker), passes on r67; DRC of a routed GDS not yet finished | r63; r67 |
+| DRC and LVS of the GDS | no violation | LVS 1 short (at the last router marker); both pass on r67's GDS (DRC: the kit's main decks, extra rules left out as at a release); r63's DRC was cut off | r63; r67 |
 | antennas | no violation | 2 nets; passes with three diode rounds (r67) | r63; r67 |
 | slew, capacitance and fanout | within the kit's limits | 8 capacitance pins (worst 320.9 fF against 300), no slew or fanout miss; 87 ports without a buffer; 7 pins on r67 | r63; r67 |
 | clock-pin slew, typical corner | at most 150 ps | 159.8 ps on 6 pins; none over 120 ps by the placement estimate with d4a92cd (r64) | r63 |
@@ -114,7 +114,10 @@ with its bad input. `signoff run signoff/imbabura_sic.toml` comes last. Release 
 took 2 h 16 min at 8 threads to its GDS, 38 min of it in detailed routing
 and 43 min in the ECO stage; the project's checks then took 65 min (the
 scan shift simulation and its bad input 47 of them) before the command
-started. Detailed routing stops after ten iterations
+started. DRC runs the kit's main rule decks and leaves out its extra
+rules, as the command's release bar does for blocks of over 10,000 cells
+(`[decks]` in `signoff/imbabura_sic.toml`); two of the extra decks had not
+ended after 2 h 40 min in run r56. Detailed routing stops after ten iterations
 (`DROUTE_END_ITER`, default 9) and repairs no antennas (`ANTENNA_ROUNDS`,
 default 0). The ECO stage repairs a route with at most
 `ECO_MAX_MARKERS` markers (default 1,000) on extracted parasitics, inserts

@@ -129,4 +129,6 @@ diode rounds, default 3). Stage figures in `runs/` name their thread count
 typical and fast corners, the netlist with and without supplies, the SPEF
 and the SDC of both modes in `build/flow/views/handoff`. Other targets:
 `make early`, `make check-floorplan`, `make count-crossings`,
-`make engine-unit`, `make power-sources`, `make congestion-map`.
+`make engine-unit`, `make power-sources`, `make congestion-map`, and
+`make rc-correlation`, which compares the placement and global-route
+estimates of each net with the final extraction (`scripts/rc_correlation.py`).

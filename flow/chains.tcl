@@ -72,6 +72,43 @@ for {set chain 0} {$chain < 9} {incr chain} {
 close $report
 puts [exec cat build/flow/chains.txt]
 
+# scan port buffers
+# The scan ports are joined only here, after global placement has buffered the other
+# ports, and sign-off wants a buffer between each of them and the logic. Each gets one at
+# the core's edge beside its pin, which legalization moves only locally.
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+for {set chain 0} {$chain < 9} {incr chain} {
+  foreach name [list scan_in\[$chain\] scan_out\[$chain\]] {
+    set bterm [$block findBTerm $name]
+    set outer [$bterm getNet]
+    set label [string map {[ _ ] {}} $name]
+    set inst [odb::dbInst_create $block $buffer_master ${label}_buffer]
+    set inner [odb::dbNet_create $block ${label}_buffered]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$outer getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+    }
+    [$inst findITerm A] connect $outer
+    [$inst findITerm X] connect $inner
+    set pin [$bterm getBBox]
+    set width [$buffer_master getWidth]
+    set height [$buffer_master getHeight]
+    set x [expr {min(max([$pin xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+check_placement
+
 # with the scan inputs connected, every endpoint must be constrained
 check_constraints
 

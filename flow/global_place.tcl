@@ -39,7 +39,33 @@ foreach inst [$block getInsts] {
 # beside its pin; the clock ports keep their tree.
 # (Marked dont_touch, they stopped repair_design, which then could not buffer a net in
 # front of them: RSZ-3006.)
+# Left free, global placement pulled them halfway to their registers, and the net from
+# such a buffer to its port, which no repair touches, took 2.3 ns with 4.4 ns of slew at
+# sym_data[39] (run r70). Each buffer is therefore held at the core's edge beside its
+# pin through global placement, and legalization then moves it only locally.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max([$pin xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$pin yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend port_buffers $inst
+}
+puts "[llength $port_buffers] port buffers held beside their pins"
 
 # initial placement
 # The initial placement ignores the fences, and a cell left deep inside another fence
@@ -83,6 +109,9 @@ puts "$moved cells moved into their fences"
 # with RSZ-2008 in the fences, and so is routability-driven placement, whose inflation
 # overfills the spine and never settles there; timing is repaired after placement.
 global_placement -skip_initial_place -density 0.60
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 
 # cells that global placement left on a memory, which legalization will move off it
 set on_memories 0

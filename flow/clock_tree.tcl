@@ -187,6 +187,10 @@ estimate_parasitics -placement
 # on that buffer to 341 ps of clock slew (run r22). A tree buffer that already drives
 # eight pins takes no further branch, because eight SRAM branches and two loads of its
 # own on one buffer broke the kit's fanout limit (run r56).
+# A second sg13g2_buf_16 beside the SRAM's pin drives the pin itself. Without it the
+# branch's wire of up to 1,100 um gave the pin 0.6 ns of clock slew at the fast corner by
+# the placement estimate, which raised the SRAM's input hold time, and hold repair put
+# delay cells on address nets that later missed setup by 0.42 ns (runs r63, r67, r70).
 set block [ord::get_db_block]
 set register_arrivals [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]
 set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - 1.3}]
@@ -251,9 +255,16 @@ foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   [$repeater findITerm X] connect $branch_net
   $repeater setLocation {*}[$branch getLocation]
   $repeater setPlacementStatus PLACED
+  set pin_repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_pin]
+  set pin_net [odb::dbNet_create $block ${name}_pin_net]
+  $pin_net setSigType CLOCK
+  [$pin_repeater findITerm A] connect $branch_net
+  [$pin_repeater findITerm X] connect $pin_net
+  $pin_repeater setLocation [expr {$x - [[$pin_repeater getMaster] getWidth] / 2}] [expr {$y - [[$pin_repeater getMaster] getHeight]}]
+  $pin_repeater setPlacementStatus PLACED
   lappend old_nets [$clock_pin getNet]
   $clock_pin disconnect
-  $clock_pin connect $branch_net
+  $clock_pin connect $pin_net
   dict set memory_branch [get_full_name $memory] [list $repeater $branch]
   puts "[get_full_name $memory] clocked from [[lindex $best 1] getName], [format %.0f [expr {[lindex $best 0] / 1000.0}]] um away"
 }
@@ -357,8 +368,18 @@ repair_design
 # Left free, rebuffering strung up to ten sg13g2_buf_1 in series on the lanes' worst
 # paths, 1.1 ns of the 1.56 ns missed after the tree (run r39), so the weakest buffer is
 # kept out of setup repair. Hold repair may use it.
+# With sg13g2_buf_1 barred, the repair strung sg13g2_buf_2 instead: eight in series, 0.9 ns,
+# on the beamformer's worst path into operand_ab, with 1.24 ns of hold slack at the fast
+# corner (run r71). Such chains are taken out again and the paths repaired by sizing.
 set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.05 -repair_tns 10 -max_passes 200
+set series_buffers [series_repair_buffers]
+puts "repair buffers in series after the tree's repair: [llength $series_buffers]"
+if {[llength $series_buffers] > 0} {
+  remove_buffers {*}$series_buffers
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 10 -max_passes 200 -skip_buffering
+}
 unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement

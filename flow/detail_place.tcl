@@ -22,29 +22,7 @@ detailed_placement
 # sg13g2_buf_1 on one Booth select of lane 0's multiplier gave 2.6 ns of pure delay (run
 # r28). Every repair buffer whose only load is another buffer is taken out, and the
 # design is repaired again by sizing alone, with the cells in their legal places.
-set series_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match "*rebuffer*" [$inst getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads $load
-        }
-      }
-    }
-  }
-  if {[llength $loads] != 1} {
-    continue
-  }
-  set load_master [[[lindex $loads 0] getInst] getMaster]
-  if {[string match "sg13g2_buf_*" [$load_master getName]]} {
-    lappend series_buffers [get_cells [$inst getName]]
-  }
-}
+set series_buffers [series_repair_buffers]
 puts "repair buffers in series after the first repair: [llength $series_buffers]"
 if {[llength $series_buffers] > 0} {
   remove_buffers {*}$series_buffers

@@ -86,6 +86,30 @@ proc open_stage {name} {
 }
 
 
+# repair buffers whose only load is another buffer
+proc series_repair_buffers {} {
+  set series {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*rebuffer*" [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      lappend series [get_cells [$inst getName]]
+    }
+  }
+  return $series
+}
+
 # worst setup slack and failing endpoints by unit, the engine by its parts
 proc report_unit_slack {file} {
   set worst [dict create]

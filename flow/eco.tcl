@@ -123,27 +123,92 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 # repair_design counted one slew violation on the extracted parasitics of run r56's
 # route, where the timer read 41 pins over, and left the beamformer's gain-tree net
 # (an xnor2_1 into 37 loads, 3.83 ns of slew) and 37 nets over their capacitance limit
-# (run r58). Each net that the timer still reads over a limit is repaired on its own, with
-# margins, since the resizer places its buffers by the estimate of the net's wire.
-proc repair_limit_nets {} {
+# (run r58). Each net that the timer still reads over its slew limit is repaired on its
+# own, with margins, since the resizer places its buffers by the estimate of the net's
+# wire.
+# That repair left every flop output over its capacitance limit as it was: three
+# operand_b registers of the beamformer at 307 to 316 fF, whose routes run 300 um to the
+# gain tree (run r67). A driver over its capacitance limit therefore gets a buffer
+# beside it that takes over all its loads. The memories' A_DOUT pins get one from 90% of
+# their 0.064 pF, because the rerouting of the stage moved four of them over the limit.
+proc limit_report_pins {check} {
   utl::redirectStringBegin
-  report_check_types -max_slew -max_capacitance -violators -digits 3
+  report_check_types $check -violators -digits 3
   set text [utl::redirectStringEnd]
-  set nets {}
+  set names {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] != 1} {
-        error "no pin read from the limit report line: $line"
+    if {[string match "*VIOLATED*" $line]} {
+      if {![regexp {^(\S+)\s+[-0-9.e]+\s.*\(VIOLATED\)} $line -> name]} {
+        error "limit report line not read: $line"
       }
-      lappend nets [get_full_name [get_nets -of_objects $pin]]
+      lappend names $name
     }
   }
-  if {[string match "*VIOLATED*" $text] && [llength $nets] == 0} {
-    error "no net read from the limit report"
+  return $names
+}
+
+proc buffer_driver {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      puts "eco: clock net of $name left to the tree's own buffers"
+      return
+    }
+    set xy [$iterm getAvgXY]
+    set net [get_nets -of_objects $pin]
+  } else {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+      error "no pin or port named $name"
+    }
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set xy [list 1 [$box xCenter] [$box yCenter]]
+    set net [get_nets [[$bterm getNet] getName]]
+  }
+  set x [expr {double([lindex $xy 1]) / $dbu}]
+  set y [expr {double([lindex $xy 2]) / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
+    -buffer_name limit_buffer -net_name limit_net
+}
+
+proc repair_limit_nets {} {
+  set drivers [limit_report_pins -max_capacitance]
+  set memory_limit [expr {0.9 * 0.064}]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ A_DOUT*"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    utl::redirectStringBegin
+    report_net -digits 4 [get_full_name $net]
+    set text [utl::redirectStringEnd]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> capacitance]} {
+      error "no capacitance read for net [get_full_name $net]"
+    }
+    if {$capacitance > $memory_limit} {
+      lappend drivers [get_full_name $pin]
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  foreach name $drivers {
+    buffer_driver $name
+  }
+
+  set nets {}
+  foreach name [limit_report_pins -max_slew] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "no pin named $name in the slew report"
+    }
+    lappend nets [get_full_name [get_nets -of_objects $pin]]
   }
   set nets [lsort -unique $nets]
-  puts "eco: [llength $nets] nets over the slew or capacitance limit"
+  puts "eco: [llength $drivers] drivers buffered for capacitance, [llength $nets] nets over the slew limit"
   foreach name $nets {
     rsz::repair_net_cmd [get_nets $name] 0 20 30
   }
@@ -161,9 +226,13 @@ set hold_margin 0.06
 # database they can give far more delay than hold needs: on run r63's route two
 # sg13g2_dlygate4sd3_1 in front of an SRAM's address pin gave 2.2 ns at the slow corner
 # and left 0.70 ns of hold slack at the fast corner, and the path missed setup by 0.90 ns
-# after the stage. A delay cell on a path that misses setup steps to the next faster cell
-# of the ladder while its output keeps the hold margin at both corners and its setup
-# slack improves. The masters change in place, so no net changes.
+# after the stage. A delay cell on a path within the guard of a setup miss steps to the
+# next faster cell of the ladder while its output keeps the hold margin at both corners
+# and its setup slack improves. The masters change in place, so no net changes.
+# The guard covers the change between this round's timing and the extraction after it:
+# on run r63's route the address path above met setup here and missed by 0.419 ns after
+# the stage, with 1.47 ns of hold slack at the fast corner (run r67).
+set trim_guard 0.5
 proc trim_delay_cells {margin} {
   set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4}
   set steps 0
@@ -177,7 +246,7 @@ proc trim_delay_cells {margin} {
     set stepped 0
     while {$step < [llength $ladder] - 1} {
       set setup [get_property $output slack_max]
-      if {$setup >= 0} {
+      if {$setup >= $::trim_guard} {
         break
       }
       set master [get_property $cell ref_name]

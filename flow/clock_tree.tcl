@@ -56,16 +56,22 @@ set_propagated_clock [all_clocks]
 # timer then finds neither the instance nor its net in the SPEF, so the gate's pins and
 # its clock net stayed without parasitics (run r63). The clones and their nets take names
 # without slashes.
+# Names that the tree stage makes up from others keep letters, digits and underscores
+# only: a leaf buffer's net named after a register kept the escaped brackets of its
+# name, and the timer stopped on the SPEF line that held it (STA-1670, run r70).
+proc plain_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $name] _]
+}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match clone_* [$inst getName]] && [string first / [$inst getName]] >= 0} {
     puts "cloned clock gate [$inst getName] renamed"
-    $inst rename [string map {/ _} [$inst getName]]
+    $inst rename [plain_name [$inst getName]]
   }
 }
 foreach net [$block getNets] {
   if {[string match clonenet_* [$net getName]] && [string first / [$net getName]] >= 0} {
-    $net rename [string map {/ _} [$net getName]]
+    $net rename [plain_name [$net getName]]
   }
 }
 
@@ -105,7 +111,7 @@ foreach net [$block getNets] {
 }
 foreach iterm $hung {
   set inst [$iterm getInst]
-  set name leafbuf_[string map {/ _ [ _ ] _} [$inst getName]]
+  set name leafbuf_[plain_name [$inst getName]]
   set leaf [odb::dbInst_create $block $leaf_master $name]
   set leaf_net [odb::dbNet_create $block ${name}_net]
   $leaf_net setSigType CLOCK
@@ -161,7 +167,7 @@ foreach sink $far {
     }
   }
   if {$repeater eq ""} {
-    set name farbuf_[llength $repeaters]_[string map {/ _ [ _ ] _} [$net getName]]
+    set name farbuf_[llength $repeaters]_[plain_name [$net getName]]
     set repeater [odb::dbInst_create $block $leaf_master $name]
     set repeater_net [odb::dbNet_create $block ${name}_net]
     $repeater_net setSigType CLOCK
@@ -247,7 +253,7 @@ foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     }
   }
   set branch [lindex $best 1]
-  set name memory_clock_[string map {/ _} [get_full_name $memory]]
+  set name memory_clock_[plain_name [get_full_name $memory]]
   set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
   set branch_net [odb::dbNet_create $block ${name}_net]
   $branch_net setSigType CLOCK

@@ -280,7 +280,11 @@ eco_round {
   trim_delay_cells $hold_margin
   # Removing a buffer merges two nets, whose global routes the incremental router of a
   # routed database does not hold: it stopped with GRT-0703 (run r61).
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal
+  # Rebuffering here strung 59 sg13g2_buf_2 in series on one beamformer path, which the
+  # resizer timed at its estimate of co-located cells; legalized and routed, the chain
+  # took 7.9 ns and the stage ended at -2.713 ns (run r71). Setup is repaired by sizing,
+  # pin swaps and cloning only.
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -skip_buffering
   unset_dont_use sg13g2_buf_1
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   trim_delay_cells $hold_margin

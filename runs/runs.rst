@@ -82,4 +82,8 @@ r66  a3c9a9f   ECO stage, final    -0.418    -9.3        +0.058  168       17   
 r67  a8abaec   GDS, sign-off part  -0.419    -9.3        +0.058  168       0        2,556,100   r60_calibrated_parasitics_and_eco.rst
 r68  28d40aa   routing, stopped    --        --          --      168       --       --          r60_calibrated_parasitics_and_eco.rst
 r69  ffd4861   placement, stopped  -0.973    -285.4      --      --        --       --          r60_calibrated_parasitics_and_eco.rst
+r70  e503f61   ECO stage, stopped  -0.328    -12.4       +0.050  1,544     428      2,547,235   r70_port_buffers_and_memory_clock_pins.rst
+r71  5330c7a   final, trial        -2.713    -12.7       +0.005  185       0        2,559,867   r70_port_buffers_and_memory_clock_pins.rst
+r72  2382fc1   global route        -0.254    -16.1       +0.050  194       --       2,539,527   r70_port_buffers_and_memory_clock_pins.rst
+r73  5330c7a   ECO stage, stopped  --        --          --      1,544     --       --          r70_port_buffers_and_memory_clock_pins.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

@@ -14,8 +14,10 @@ It is delivered flat, with ten SRAMs, scan and clock gating.
 The figures below are those of release run r63: `make signoff` at 8
 threads on a clean checkout of commit 5794b77, which reached its GDS in
 2 h 16 min. The picture is its routed GDS (Metal2 to Metal4, SRAM
-outlines). Later commits are named where a figure comes from a trial run
-on that release's databases.
+outlines). Later commits are named where a figure comes from a trial run.
+Release run r70 (commit e503f61) stopped in its ECO stage on a SPEF name
+that its tree stage had made up (STA-1670, fixed by f3546a8); runs r71 to
+r74 are trials of later commits on its databases.
 
 **The block is not signed off.** The RTL is frozen at commit 2691483 and
 passes every bench run and every function check of the sign-off command.
@@ -35,11 +37,11 @@ at -0.419 ns, clock-pin slew, capacitance and port buffers open. Every open item
 | last symbol after a window's last snapshot | at most 20,480 cycles | 10,872 | signoff bench, f05017d |
 | synthesized size | at most 184,000 cells | 92,226 logic cells | signoff size, r43, 4d087ff |
 | die area at the outline fixed at RTL freeze | at most 4,031,561 um2 | 2451.84 x 1644.30 um | floorplan, r63 |
-| setup, slow corner, after placement | no worse than -0.36 ns | -0.436 ns, TNS -7.3 ns (36 endpoints), read with estimates scaled to the extraction; +0.016 ns with the kit's estimate (r56) | r63, 5794b77 |
-| setup, slow corner, after the clock tree | no negative slack | -0.941 ns, TNS -27.7 ns; -0.884 ns with commit 832b313 (r64) | r63, 5794b77 |
-| setup, slow corner, after global-route repair | no negative slack | -0.597 ns, TNS -54.6 ns, hold +0.050 ns | r63, 5794b77 |
+| setup, slow corner, after placement | no worse than -0.36 ns | -0.436 ns, TNS -7.3 ns (36 endpoints), read with estimates scaled to the extraction; -0.227 ns, TNS -1.8 ns with the port buffers held at their pins (r71, 9bad5f2) | r63, 5794b77; r71 |
+| setup, slow corner, after the clock tree | no negative slack | -0.941 ns, TNS -27.7 ns; -0.872 ns, TNS -12.7 ns with SRAM pin repeaters and series buffers taken out (r72, 2382fc1) | r63, 5794b77; r72 |
+| setup, slow corner, after global-route repair | no negative slack | -0.597 ns, TNS -54.6 ns, hold +0.050 ns; -0.254 ns, TNS -16.1 ns, hold +0.050 ns (r72, 2382fc1) | r63, 5794b77; r72 |
 | setup and hold at sign-off | no negative slack | setup -0.904 ns slow (71 endpoints, TNS -11.58 ns), typical and fast met; hold met at every corner; -0.419 ns (64 endpoints, TNS -9.35 ns), hold met, with the ECO stage of a3c9a9f and a8abaec (r67) | r63, 5794b77; r67 |
-| global-route overflow | none | 168, at the rows' west edge | r63, 5794b77 |
+| global-route overflow | none | 168, at the rows' west edge; 1,544 in release run r70, whose port buffers global placement had pulled into the block; 185 with them held at their pins (r71) | r63, 5794b77; r70; r71 |
 | detailed routing | no router marker | 28 markers after ten iterations, 5 after the ECO stage; none after the marker round of a8abaec on run r66's database (r67) | r63, 5794b77; r67 |
 | DRC and LVS of the GDS | no violation | LVS 1 short (at the last router marker); both pass on r67's GDS (DRC: the kit's main decks, extra rules left out as at a release); r63's DRC was cut off | r63; r67 |
 | antennas | no violation | 2 nets; passes with three diode rounds (r67) | r63; r67 |

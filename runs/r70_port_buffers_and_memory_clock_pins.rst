@@ -123,3 +123,75 @@ ECO stage of commit 5330c7a buffered 44 drivers for capacitance in its
 first round. The routing of its changes still held 444 markers at its
 eighth iteration, since it started from run r70's 428, and the run was
 stopped to free the cores for run r71.
+
+Runs r74 and r75: the ECO stage without rebuffering
+---------------------------------------------------
+
+Run r74 is the ECO and final stages of commit 1e61ad9 on run r71's routed
+database (8 threads). Run r75 routed run r72's global-route database with
+the detailed-routing stage of commit e503f61 (4 threads, 11 markers after
+ten iterations), renamed its leaf buffers in the same way, and ran the ECO
+and final stages of commit 1e61ad9 (6 threads), so that it went through
+every stage of the flow as it now stands. Both ECO rounds buffered the
+drivers over their capacitance limit (47 in run r74, 55 in run r75) and
+repaired setup by sizing only (97 cells up in run r75).
+
+=======================================  ==========  ==========  ==========
+final stage, on its own extraction       r71         r74         r75
+=======================================  ==========  ==========  ==========
+setup, slow corner                       -2.713      -0.628      -0.299
+TNS                                      -12.7       -7.4        -3.9
+hold, fast corner                        +0.005      +0.005      +0.060
+router markers after the stage           0           16          0
+nets over an antenna rule                0           0           0
+pins over a slew or capacitance limit    0           0           0
+=======================================  ==========  ==========  ==========
+
+Run r74 kept 16 markers on nine nets of u_capture near the SRAMs' pin
+edges after both marker rounds, which routed the same nine nets twice.
+Its worst path is the beamformer's ``element_weight`` path of run r71,
+where the tree stage of run r71 had left eight sg13g2_buf_2 in series.
+Run r75, whose tree stage took such chains out, ends with 44 endpoints
+missing by up to 0.299 ns, in the beamformer and lane 0 (a ripple carry
+into ``op_a_sum[16]`` behind an sg13g2_nor2_2 that drives 175 fF with
+1.13 ns of slew), and is the best route so far.
+
+Sign-off on run r75's GDS
+-------------------------
+
+The GDS of run r75 was streamed from its final DEF as the Makefile does,
+and ``signoff run --only slack,electrical,clocks,antenna,routing,lvs,drc
+-j 6`` ran on it (19 minutes):
+
+==============  =================================================================
+check           result
+==============  =================================================================
+clocks          every item passes; worst clock-pin slew 73.1 ps (160.2 ps in
+                run r67)
+antenna         passes
+routing         every item passes
+drc             the kit's main decks pass (extra rules left out, as at a
+                release)
+lvs             every item passes (the SRAMs are the kit's black boxes)
+slack           setup -0.299 ns slow (43 of 23,354 endpoints, TNS -3.92 ns),
+                ``u_inverse_engine/read_ctx[6]`` into lane 0's
+                ``op_a_sum[16]``; hold passes at every corner
+electrical      6 pins over the slew limit (worst ``u_canceller/_09916_/A1``,
+                2.654 ns against 2.507 ns) and 1 over the capacitance limit
+                (``u_capture/u_buf_a0`` ``A_DOUT[56]``, 65.6 fF against 64 fF);
+                no port without a buffer
+==============  =================================================================
+
+The checks that failed only because their pending row had nothing left to
+hold (clocks, antenna, routing, DRC, LVS) are not counted as failures, and
+their rows were taken out of ``signoff/pending``. The flow's own final
+report on its extraction read no slew or capacitance miss, so sign-off's
+extraction puts these seven pins just over limits that the flow read just
+under them. On the same database ``make clock-report`` passed at all three
+corners (SRAM leads 1.070 to 1.811 ns at the slow corner, no clock net
+without parasitics), and ``make rule-reports`` passed reserved tracks and
+padding and failed clock layers with 1,663 pieces on Metal2 and Metal3
+near the tree buffers' pins. The scan shift simulation, the four-state
+check, the views and the function checks were not run on run r75, and
+none of these runs is a release: the next release runs ``make signoff``
+on a clean checkout of the flow that run r75 went through.

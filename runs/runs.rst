@@ -86,4 +86,6 @@ r70  e503f61   ECO stage, stopped  -0.328    -12.4       +0.050  1,544     428  
 r71  5330c7a   final, trial        -2.713    -12.7       +0.005  185       0        2,559,867   r70_port_buffers_and_memory_clock_pins.rst
 r72  2382fc1   global route        -0.254    -16.1       +0.050  194       --       2,539,527   r70_port_buffers_and_memory_clock_pins.rst
 r73  5330c7a   ECO stage, stopped  --        --          --      1,544     --       --          r70_port_buffers_and_memory_clock_pins.rst
+r74  1e61ad9   final, trial        -0.628    -7.4        +0.005  185       16       2,558,550   r70_port_buffers_and_memory_clock_pins.rst
+r75  1e61ad9   final, trial        -0.299    -3.9        +0.060  194       0        2,558,972   r70_port_buffers_and_memory_clock_pins.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

@@ -17,16 +17,18 @@ threads on a clean checkout of commit 5794b77, which reached its GDS in
 outlines). Later commits are named where a figure comes from a trial run.
 Release run r70 (commit e503f61) stopped in its ECO stage on a SPEF name
 that its tree stage had made up (STA-1670, fixed by f3546a8); runs r71 to
-r74 are trials of later commits on its databases.
+r75 are trials of later commits on its databases.
 
 **The block is not signed off.** The RTL is frozen at commit 2691483 and
 passes every bench run and every function check of the sign-off command.
 Run r63 fails six of the command's checks (slack, electrical, clocks,
 antenna, routing, LVS); its DRC was stopped when the machine ran out of
-memory. On run r63's route, the ECO stage of the later commits a3c9a9f and
-a8abaec (run r67) passes routing, antennas, LVS and DRC, and leaves setup
-at -0.419 ns, clock-pin slew, capacitance and port buffers open. Every open item stands in
-`signoff/pending` with its best figure and run; `runs/runs.rst` holds the run table and the records.
+memory. Run r75 took release run r70's synthesis through every later stage
+of commit 1e61ad9's flow, started stage by stage, not by `make signoff`.
+On its GDS the command passes clocks, antennas, routing, DRC and LVS, and
+leaves setup at -0.299 ns (43 endpoints) and 6 slew and 1 capacitance
+pins open. Every open item stands in `signoff/pending` with its best
+figure and run; `runs/runs.rst` holds the run table and the records.
 
 ## Targets
 
@@ -40,20 +42,20 @@ at -0.419 ns, clock-pin slew, capacitance and port buffers open. Every open item
 | setup, slow corner, after placement | no worse than -0.36 ns | -0.436 ns, TNS -7.3 ns (36 endpoints), read with estimates scaled to the extraction; -0.227 ns, TNS -1.8 ns with the port buffers held at their pins (r71, 9bad5f2) | r63, 5794b77; r71 |
 | setup, slow corner, after the clock tree | no negative slack | -0.941 ns, TNS -27.7 ns; -0.872 ns, TNS -12.7 ns with SRAM pin repeaters and series buffers taken out (r72, 2382fc1) | r63, 5794b77; r72 |
 | setup, slow corner, after global-route repair | no negative slack | -0.597 ns, TNS -54.6 ns, hold +0.050 ns; -0.254 ns, TNS -16.1 ns, hold +0.050 ns (r72, 2382fc1) | r63, 5794b77; r72 |
-| setup and hold at sign-off | no negative slack | setup -0.904 ns slow (71 endpoints, TNS -11.58 ns), typical and fast met; hold met at every corner; -0.419 ns (64 endpoints, TNS -9.35 ns), hold met, with the ECO stage of a3c9a9f and a8abaec (r67) | r63, 5794b77; r67 |
+| setup and hold at sign-off | no negative slack | setup -0.904 ns slow (71 endpoints, TNS -11.58 ns), typical and fast met; hold met at every corner; -0.299 ns (43 endpoints, TNS -3.92 ns), hold met, with the flow of 1e61ad9 (r75) | r63, 5794b77; r75 |
 | global-route overflow | none | 168, at the rows' west edge; 1,544 in release run r70, whose port buffers global placement had pulled into the block; 185 with them held at their pins (r71) | r63, 5794b77; r70; r71 |
-| detailed routing | no router marker | 28 markers after ten iterations, 5 after the ECO stage; none after the marker round of a8abaec on run r66's database (r67) | r63, 5794b77; r67 |
-| DRC and LVS of the GDS | no violation | LVS 1 short (at the last router marker); both pass on r67's GDS (DRC: the kit's main decks, extra rules left out as at a release); r63's DRC was cut off | r63; r67 |
-| antennas | no violation | 2 nets; passes with three diode rounds (r67) | r63; r67 |
-| slew, capacitance and fanout | within the kit's limits | 8 capacitance pins (worst 320.9 fF against 300), no slew or fanout miss; 87 ports without a buffer; 7 pins on r67 | r63; r67 |
-| clock-pin slew, typical corner | at most 150 ps | 159.8 ps on 6 pins; none over 120 ps by the placement estimate with d4a92cd (r64) | r63 |
-| SRAM clock lead over the registers' mean | at least 0.90 ns | 0.896 ns (u_buf_a2), slow corner; 1.16 to 1.68 ns by the placement estimate with 832b313 (r64) | make clock-report, r63 |
+| detailed routing | no router marker | 28 markers after ten iterations, 5 after the ECO stage; none after the ECO stage of 1e61ad9 (r75) | r63, 5794b77; r75 |
+| DRC and LVS of the GDS | no violation | LVS 1 short (at the last router marker); both pass on the GDS of r67 and of r75 (DRC: the kit's main decks, extra rules left out as at a release); r63's DRC was cut off | r63; r67; r75 |
+| antennas | no violation | 2 nets; passes with three diode rounds (r67, r75) | r63; r67; r75 |
+| slew, capacitance and fanout | within the kit's limits | 8 capacitance pins (worst 320.9 fF against 300), no slew or fanout miss; 87 ports without a buffer; on r75 every port buffered, 1 capacitance pin (an SRAM A_DOUT, 65.6 fF against 64) and 6 slew pins (2.654 ns against 2.507) | r63; r75 |
+| clock-pin slew, typical corner | at most 150 ps | 159.8 ps on 6 pins; 73.1 ps worst (r75) | r63; r75 |
+| SRAM clock lead over the registers' mean | at least 0.90 ns | 0.896 ns (u_buf_a2), slow corner; 1.070 ns (u_buf_a2) on r75 | make clock-report, r63; r75 |
 | static IR drop | 3% per rail | passes | signoff ir, r63 |
 | equivalence, crossings, structure, grid, power, SDC, rtl, gate-level simulation, macros, parasitics | pass | pass | signoff, r63 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff mutants, f05017d |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | signoff coverage, f05017d |
 | scan shift through every chain | every bit of all nine chains | passed on the final netlist | make scan-sim, r63 |
-| clock nets, reserved tracks, padding | from the routed database | clock layers 1,553 (Metal2 and Metal3 pieces near the tree buffers' pins), reserved tracks and padding pass | make rule-reports, r63 |
+| clock nets, reserved tracks, padding | from the routed database | clock layers 1,553 (Metal2 and Metal3 pieces near the tree buffers' pins), 1,663 on r75; reserved tracks and padding pass | make rule-reports, r63; r75 |
 | reserved Metal5 tracks open in the abstract | no shape on or beside them | passes | make check-lef, r63 |
 
 ## Closed and open
@@ -64,16 +66,12 @@ from synthesis through an ECO stage on the routed database to the GDS, the
 hand-off views (`make views`), the integration notes and the project's own
 checks, each seen to fail on a bad input.
 
-Open: the routed setup slack, capacitance and port buffers, clock-pin
-slew, antennas, the last router marker and the LVS short at it, DRC, the
-clock nets' pieces on Metal2 and Metal3, and the SRAM clock lead of one
-SRAM. On release run r63's databases, later commits answer the antennas,
-the router marker and the LVS short on its route and take setup to
--0.419 ns there (6539ef0, a3c9a9f, a8abaec; run r67), and answer the
-clock-pin slew, the SRAM lead and the cloned clock gate at the tree stage
-(d4a92cd, 832b313; run r64) and the port buffers at global placement
-(7be9a5e, whose placement read -0.973 ns at the output `sym_data[39]`,
-run r69). None of them has been through a release yet.
+Open: the routed setup slack (-0.299 ns), 6 slew pins and 1 SRAM output
+over its capacitance limit, and the clock nets' pieces on Metal2 and
+Metal3 (run r75). Clocks, antennas, routing, DRC, LVS, the port buffers
+and the SRAM clock lead pass on run r75, the current flow run stage by
+stage on a release's synthesis, but no release has yet run it from a
+clean checkout: release run r70 (e503f61) stopped in its ECO stage.
 
 ## Layout of the repository
 

@@ -99,8 +99,8 @@ names them, and the extraction and ECO stage of commit 5330c7a followed at
 for fanout and capacitance, inserted 162 buffers and sized 100 cells for
 setup (from -0.704 ns to -0.470 ns by its own estimate) and 88 hold
 buffers. Two diode rounds and the marker round ended with no router marker
-and no antenna violation, and the final stage read no pin over its slew or
-capacitance limit. Setup, however, read -2.713 ns (TNS -12.7 ns) and hold
+and no antenna violation, and the stage's second limit pass found no driver
+over its capacitance limit. Setup, however, read -2.713 ns (TNS -12.7 ns) and hold
 +0.005 ns on the stage's extraction. The worst path, from
 ``element_weight[0]`` to ``element_weight[2]`` in the beamformer, ran
 through 59 sg13g2_buf_2 in series that the ECO's setup repair had
@@ -144,7 +144,6 @@ TNS                                      -12.7       -7.4        -3.9
 hold, fast corner                        +0.005      +0.005      +0.060
 router markers after the stage           0           16          0
 nets over an antenna rule                0           0           0
-pins over a slew or capacitance limit    0           0           0
 =======================================  ==========  ==========  ==========
 
 Run r74 kept 16 markers on nine nets of u_capture near the SRAMs' pin
@@ -184,10 +183,11 @@ electrical      6 pins over the slew limit (worst ``u_canceller/_09916_/A1``,
 
 The checks that failed only because their pending row had nothing left to
 hold (clocks, antenna, routing, DRC, LVS) are not counted as failures, and
-their rows were taken out of ``signoff/pending``. The flow's own final
-report on its extraction read no slew or capacitance miss, so sign-off's
-extraction puts these seven pins just over limits that the flow read just
-under them. On the same database ``make clock-report`` passed at all three
+their rows were taken out of ``signoff/pending``. The ECO stage's second
+limit pass, on its own timing before the last routing, found no driver
+over its capacitance limit and two nets over the slew limit, which it
+repaired; the final stage does not report limits, so where the seven
+pins crossed their limits was not read. On the same database ``make clock-report`` passed at all three
 corners (SRAM leads 1.070 to 1.811 ns at the slow corner, no clock net
 without parasitics), and ``make rule-reports`` passed reserved tracks and
 padding and failed clock layers with 1,663 pieces on Metal2 and Metal3

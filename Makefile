@@ -61,7 +61,10 @@ $(FLOW)/routed.sum: $(FLOW)/grt.sum flow/detail_route.tcl $(SETUP) FORCE
 $(FLOW)/eco.sum: $(FLOW)/routed.sum flow/extract.tcl flow/eco.tcl $(SETUP) $(SDC) FORCE
 	$(stage_sum)
 
-$(FLOW)/final.sum: $(FLOW)/eco.sum flow/final.tcl $(SETUP) $(SDC) FORCE
+$(FLOW)/eco2.sum: $(FLOW)/eco.sum flow/eco.tcl $(SETUP) $(SDC) FORCE
+	$(stage_sum)
+
+$(FLOW)/final.sum: $(FLOW)/eco2.sum flow/final.tcl $(SETUP) $(SDC) FORCE
 	$(stage_sum)
 
 # synthesis by the stock flow
@@ -107,9 +110,13 @@ $(FLOW)/routed.odb: $(FLOW)/routed.sum $(FLOW)/grt.odb
 
 $(FLOW)/eco.odb: $(FLOW)/eco.sum $(FLOW)/routed.odb
 	EXTRACT_STAGE=routed $(call run_stage,extract,routed_spef)
-	$(call run_stage,eco,eco)
+	ECO_INPUT=routed ECO_OUTPUT=eco $(call run_stage,eco,eco)
 
-$(FLOW)/final.odb: $(FLOW)/final.sum $(FLOW)/eco.odb
+# the second pass of the ECO, on the parasitics that the first extracted from its route
+$(FLOW)/eco2.odb: $(FLOW)/eco2.sum $(FLOW)/eco.odb
+	ECO_INPUT=eco ECO_OUTPUT=eco2 $(call run_stage,eco,eco2)
+
+$(FLOW)/final.odb: $(FLOW)/final.sum $(FLOW)/eco2.odb
 	$(call run_stage,final,final)
 
 # GDS, streamed from the final DEF with the kit's cell and memory layouts
@@ -170,7 +177,7 @@ global: $(FLOW)/chains.odb
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/routed.odb
-eco: $(FLOW)/eco.odb
+eco: $(FLOW)/eco2.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -273,7 +280,7 @@ check-power-sources: $(FLOW)/final.odb
 	cmp $(FLOW)/power_sources.toml signoff/power_sources.toml
 
 # project checks on the latest database: scan shift, unknowns after reset, rule reports
-LATEST_ODB := $(firstword $(wildcard $(FLOW)/final.odb $(FLOW)/eco.odb $(FLOW)/routed.odb) $(FLOW)/placed.odb)
+LATEST_ODB := $(firstword $(wildcard $(FLOW)/final.odb $(FLOW)/eco2.odb $(FLOW)/eco.odb $(FLOW)/routed.odb) $(FLOW)/placed.odb)
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELL_MODELS := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \

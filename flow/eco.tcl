@@ -1,14 +1,32 @@
 source flow/setup.tcl
+# The stage runs twice. Its first pass starts from the routed database with the
+# parasitics of a separate extraction; the second starts from the first pass's database
+# with the parasitics that the first pass extracted after writing it. Each pass reroutes
+# the nets that it changed, and the reroute moves their loads: on run r75's route one
+# memory output went from 50.8 to 62.0 fF and six pins from under to over the slew limit
+# after the single pass of the time, which could not see them. ECO_INPUT and ECO_OUTPUT
+# name the databases (routed and eco for the first pass, eco and eco2 for the second).
+set input routed
+set output eco
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+}
+if {[info exists ::env(ECO_OUTPUT)]} {
+  set output $::env(ECO_OUTPUT)
+}
+set input_markers [dict get {routed build/flow/route_drc.rpt eco build/flow/eco_drc.rpt} $input]
+set ::drc_report build/flow/${output}_drc.rpt
+
 # the constraints as after the tree, without the memories' ideal early latency
 set ::clock_tree_built 1
-open_stage routed
+open_stage $input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # The repair below only pays on a route that the router nearly finished. While detailed
 # routing leaves more markers than ECO_MAX_MARKERS, the stage hands on the routed database
 # unchanged, because the incremental route would first have to work through them all.
-set file [open build/flow/route_drc.rpt]
+set file [open $input_markers]
 set markers [regexp -all -line {^violation type:} [read $file]]
 close $file
 set max_markers 1000
@@ -17,19 +35,28 @@ if {[info exists ::env(ECO_MAX_MARKERS)]} {
 }
 if {$markers > $max_markers} {
   puts "eco: skipped, detailed routing left $markers markers (limit $max_markers)"
-  write_db build/flow/eco.odb
+  file copy -force $input_markers $::drc_report
+  write_db build/flow/$output.odb
   exit
 }
 
-# parasitics of the routed wires, extracted in a session of their own
+# parasitics of the routed wires: for the first pass extracted in a session of their own,
+# for the second written by the first pass after its database
 # The placement estimate goes first, so that the resizer estimates each net that it
 # changes; with the extracted parasitics alone it times a changed net without its wire
 # (EST-0027), and took out buffers that long nets needed.
 estimate_parasitics -placement
-read_corner_parasitics build/flow/routed
+read_corner_parasitics build/flow/$input
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# slew limit with a margin
+# The reroute of a pass moves the slew of the nets that it touches, and a pass cannot see
+# what its own reroute does, so both passes repair to 90% of the cells' 2.507 ns
+# (sg13g2 slow corner): on run r75's route six pins moved from under the limit to 2.654 ns.
+# This limit is set in this stage only, so the constraints and views keep the kit's.
+set_max_transition [expr {0.9 * 2.5074}] [current_design]
 
 # one round of changes on the routed database
 # Only new and resized cells may move, so unchanged cells are locked around legalization.
@@ -108,7 +135,7 @@ proc eco_round {edits} {
   global_connect
 
   detailed_route \
-    -output_drc build/flow/eco_drc.rpt \
+    -output_drc $::drc_report \
     -droute_end_iter $::end_iteration \
     -verbose 1
 }
@@ -147,7 +174,7 @@ proc limit_report_pins {check} {
   return $names
 }
 
-proc buffer_driver {name} {
+proc buffer_driver {name {cell sg13g2_buf_4}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pin [get_pins -quiet $name]
@@ -172,8 +199,65 @@ proc buffer_driver {name} {
   }
   set x [expr {double([lindex $xy 1]) / $dbu}]
   set y [expr {double([lindex $xy 2]) / $dbu}]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
+  insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
     -buffer_name limit_buffer -net_name limit_net
+}
+
+proc net_capacitance {net} {
+  utl::redirectStringBegin
+  report_net -digits 4 [get_full_name $net]
+  set text [utl::redirectStringEnd]
+  if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> capacitance]} {
+    error "no capacitance read for net [get_full_name $net]"
+  }
+  return $capacitance
+}
+
+# weak drivers of long wires on paths near a setup miss
+# On run r75's final database the worst paths ran through single gates that drive long
+# wires: an sg13g2_nor2_2 of lane 0 into 175 fF (650 um, 1.13 ns of slew and 0.91 ns,
+# then 0.88 ns in the gate that it drives) and an sg13g2_a21oi_2 of the beamformer into
+# 224 fF (780 um, 1.33 ns). Setup repair below only sizes, and neither gate comes in a
+# stronger size, so each gate or register output on a path within the guard of a setup
+# miss whose slew is over 0.5 ns into more than 40 fF gets a buffer beside it that takes
+# over its wire: sg13g2_buf_8 from 120 fF, sg13g2_buf_4 below. Buffers and inverters
+# are left to sizing. With a floor of 60 fF, the second pass on run r75's route left the
+# worst path behind an sg13g2_a221oi_1 and an sg13g2_a22oi_1 of the beamformer, each into
+# 53 fF with 0.65 to 1.09 ns of slew and 0.92 to 0.94 ns of delay (-0.132 ns).
+set long_wire_guard 0.25
+proc buffer_long_wires {guard} {
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $guard] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[dict exists $drivers $name]} {
+        continue
+      }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master] || [string match "RM_IHPSG13_*" $master]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "no slew read at $name"
+      }
+      if {$slew <= 0.5} {
+        continue
+      }
+      set capacitance [net_capacitance [get_nets -of_objects $pin]]
+      if {$capacitance > 0.04} {
+        dict set drivers $name $capacitance
+      }
+    }
+  }
+  dict for {name capacitance} $drivers {
+    puts [format "eco: long wire at %s, %.1f fF" $name [expr {$capacitance * 1000}]]
+    buffer_driver $name [expr {$capacitance > 0.12 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  }
+  puts "eco: [dict size $drivers] drivers of long wires buffered"
 }
 
 proc repair_limit_nets {} {
@@ -184,13 +268,7 @@ proc repair_limit_nets {} {
     if {[llength $net] == 0} {
       continue
     }
-    utl::redirectStringBegin
-    report_net -digits 4 [get_full_name $net]
-    set text [utl::redirectStringEnd]
-    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> capacitance]} {
-      error "no capacitance read for net [get_full_name $net]"
-    }
-    if {$capacitance > $memory_limit} {
+    if {[net_capacitance $net] > $memory_limit} {
       lappend drivers [get_full_name $pin]
     }
   }
@@ -199,6 +277,40 @@ proc repair_limit_nets {} {
     buffer_driver $name
   }
 
+  set nets [slew_nets]
+  puts "eco: [llength $drivers] drivers buffered for capacitance, [llength $nets] nets over the slew limit"
+  foreach name $nets {
+    rsz::repair_net_cmd [get_nets $name] 0 20 30
+  }
+
+  # The resizer repairs a net by its estimate of the wire, so it leaves one whose route is
+  # far longer than its estimate: in the second pass on run r75's route five nets stayed
+  # over the limit, among them an sg13g2_o21ai_1 of u_capture into 178 fF of wire to two
+  # loads 110 um away. The driver of each net left gets a buffer beside it that takes over
+  # its wire, unless it is a buffer of that strength already.
+  foreach name [slew_nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $driver] != 1} {
+      error "no single driver of net $name"
+    }
+    set cell [expr {[net_capacitance $net] > 0.12 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    if {![$driver is_top_level_port]} {
+      set master [get_property [get_cells -of_objects $driver] ref_name]
+      if {[regexp {^sg13g2_buf_(\d+)$} $master -> strength] && $strength >= [string range $cell 11 end]} {
+        puts "eco: net $name left over the slew limit behind $master"
+        continue
+      }
+    }
+    buffer_driver [get_full_name $driver] $cell
+  }
+}
+
+# nets with a pin over the slew limit
+proc slew_nets {} {
   set nets {}
   foreach name [limit_report_pins -max_slew] {
     set pin [get_pins -quiet $name]
@@ -207,11 +319,7 @@ proc repair_limit_nets {} {
     }
     lappend nets [get_full_name [get_nets -of_objects $pin]]
   }
-  set nets [lsort -unique $nets]
-  puts "eco: [llength $drivers] drivers buffered for capacitance, [llength $nets] nets over the slew limit"
-  foreach name $nets {
-    rsz::repair_net_cmd [get_nets $name] 0 20 30
-  }
+  return [lsort -unique $nets]
 }
 
 # hold margin
@@ -273,10 +381,11 @@ proc trim_delay_cells {margin} {
 eco_round {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   estimate_parasitics -placement
-  read_corner_parasitics build/flow/routed
+  read_corner_parasitics build/flow/$input
   set_dont_use sg13g2_buf_1
-  repair_design
+  repair_design -cap_margin 10
   repair_limit_nets
+  buffer_long_wires $long_wire_guard
   trim_delay_cells $hold_margin
   # Removing a buffer merges two nets, whose global routes the incremental router of a
   # routed database does not hold: it stopped with GRT-0703 (run r61).
@@ -308,17 +417,37 @@ for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
 # The router's last iterations leave a few markers where it keeps the same wires: a
 # signal net through a supply strap's via on Metal4, two nets of u_capture on Metal2,
 # a net against an SRAM's obstruction (run r66). Each signal net named at a marker has
-# its wires taken up and is routed afresh, at most twice.
-proc marker_nets {report} {
+# its wires taken up and is routed afresh.
+# Routed afresh, a net can come back to the same spot: in the second pass on run r75's
+# route a repair buffer's 1.2 mm net kept a via on Metal4 0.065 um inside the top edge of
+# u_capture/u_buf_b0's obstruction through both rounds of the time, and left 11 markers.
+# From the second round on, each marker against a cell's or a supply's shape is therefore
+# blocked on its layer, 0.5 um round, while its nets are routed again; the blockages are
+# taken out after the route.
+proc marker_list {report} {
   set file [open $report]
   set text [read $file]
   close $file
-  set names {}
+  set markers {}
+  set sources {}
   foreach line [split $text "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    foreach source [lrange [split [string trim $line]] 1 end] {
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list [string trim $sources] $x1 $y1 $x2 $y2 $layer]
+      continue
+    }
+    if {[regexp {^\s*bbox} $line]} {
+      error "marker line not read: $line"
+    }
+  }
+  return $markers
+}
+proc marker_nets {markers} {
+  set names {}
+  foreach marker $markers {
+    foreach source [split [lindex $marker 0]] {
       if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
         lappend names $name
       }
@@ -327,8 +456,10 @@ proc marker_nets {report} {
   return [lsort -unique $names]
 }
 set block [ord::get_db_block]
-for {set round 1} {$round <= 2} {incr round} {
-  set names [marker_nets build/flow/eco_drc.rpt]
+set dbu [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 3} {incr round} {
+  set markers [marker_list $::drc_report]
+  set names [marker_nets $markers]
   if {[llength $names] == 0} {
     break
   }
@@ -343,21 +474,40 @@ for {set round 1} {$round <= 2} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [llength $names] nets at router markers routed afresh: $names"
+  set blockages {}
+  if {$round > 1} {
+    foreach marker $markers {
+      lassign $marker sources x1 y1 x2 y2 layer_name
+      if {![regexp {inst:|net:VDD|net:VSS} $sources]} {
+        continue
+      }
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "the marker report names layer $layer_name, which the technology does not hold"
+      }
+      lappend blockages [odb::dbObstruction_create $block $layer \
+        [expr {round(($x1 - 0.5) * $dbu)}] [expr {round(($y1 - 0.5) * $dbu)}] \
+        [expr {round(($x2 + 0.5) * $dbu)}] [expr {round(($y2 + 0.5) * $dbu)}]]
+    }
+  }
+  puts "eco: [llength $names] nets at router markers routed afresh, [llength $blockages] markers blocked: $names"
   global_route -end_incremental -allow_congestion
   detailed_route \
-    -output_drc build/flow/eco_drc.rpt \
+    -output_drc $::drc_report \
     -droute_end_iter $::end_iteration \
     -verbose 1
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
 }
-check_antennas -report_file build/flow/eco_antennas.rpt
+check_antennas -report_file build/flow/${output}_antennas.rpt
 
-write_db build/flow/eco.odb
+write_db build/flow/$output.odb
 
 # timing after the change
-write_corner_parasitics build/flow/eco
-read_corner_parasitics build/flow/eco
-set report build/flow/eco_timing.rpt
+write_corner_parasitics build/flow/$output
+read_corner_parasitics build/flow/$output
+set report build/flow/${output}_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 >> $report
 report_worst_slack -max -digits 3 >> $report

@@ -407,9 +407,29 @@ set rounds 3
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
   set rounds $::env(ECO_ANTENNA_ROUNDS)
 }
+# A diode is a load, and in the second pass on run r75's route the diodes of these rounds
+# put two repair buffers over the fanout limit of 8 (10 and 9 loads), so a net over it is
+# repaired after the diodes.
+proc repair_fanout_nets {} {
+  set names [limit_report_pins -max_fanout]
+  if {[llength $names] == 0} {
+    return
+  }
+  estimate_parasitics -placement
+  read_corner_parasitics build/flow/$::input
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "no pin named $name in the fanout report"
+    }
+    puts "eco: net of $name over the fanout limit"
+    rsz::repair_net_cmd [get_nets -of_objects $pin] 0 0 0
+  }
+}
 for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
   eco_round {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
+    repair_fanout_nets
   }
 }
 
@@ -419,11 +439,10 @@ for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
 # a net against an SRAM's obstruction (run r66). Each signal net named at a marker has
 # its wires taken up and is routed afresh.
 # Routed afresh, a net can come back to the same spot: in the second pass on run r75's
-# route a repair buffer's 1.2 mm net kept a via on Metal4 0.065 um inside the top edge of
-# u_capture/u_buf_b0's obstruction through both rounds of the time, and left 11 markers.
-# From the second round on, each marker against a cell's or a supply's shape is therefore
-# blocked on its layer, 0.5 um round, while its nets are routed again; the blockages are
-# taken out after the route.
+# route (trial r77) a repair buffer's 1.2 mm net and symbol_index[3] kept vias on Metal4
+# over the supply pins at the top edge of u_capture/u_buf_b0 and left 11 markers; one
+# more round left 4, and two rounds with each such marker blocked on its layer, 0.5 um
+# round, left the same 4. Two rounds are run, without blockages.
 proc marker_list {report} {
   set file [open $report]
   set text [read $file]
@@ -456,10 +475,8 @@ proc marker_nets {markers} {
   return [lsort -unique $names]
 }
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-for {set round 1} {$round <= 3} {incr round} {
-  set markers [marker_list $::drc_report]
-  set names [marker_nets $markers]
+for {set round 1} {$round <= 2} {incr round} {
+  set names [marker_nets [marker_list $::drc_report]]
   if {[llength $names] == 0} {
     break
   }
@@ -474,31 +491,12 @@ for {set round 1} {$round <= 3} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  set blockages {}
-  if {$round > 1} {
-    foreach marker $markers {
-      lassign $marker sources x1 y1 x2 y2 layer_name
-      if {![regexp {inst:|net:VDD|net:VSS} $sources]} {
-        continue
-      }
-      set layer [[ord::get_db_tech] findLayer $layer_name]
-      if {$layer eq "NULL"} {
-        error "the marker report names layer $layer_name, which the technology does not hold"
-      }
-      lappend blockages [odb::dbObstruction_create $block $layer \
-        [expr {round(($x1 - 0.5) * $dbu)}] [expr {round(($y1 - 0.5) * $dbu)}] \
-        [expr {round(($x2 + 0.5) * $dbu)}] [expr {round(($y2 + 0.5) * $dbu)}]]
-    }
-  }
-  puts "eco: [llength $names] nets at router markers routed afresh, [llength $blockages] markers blocked: $names"
+  puts "eco: [llength $names] nets at router markers routed afresh: $names"
   global_route -end_incremental -allow_congestion
   detailed_route \
     -output_drc $::drc_report \
     -droute_end_iter $::end_iteration \
     -verbose 1
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
 }
 check_antennas -report_file build/flow/${output}_antennas.rpt
 

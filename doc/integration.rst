@@ -59,11 +59,15 @@ The timing models and the SPEF are estimates. The SPEF comes from the kit's
 nominal extraction rules, and that one file serves every corner, so the
 slow and fast models carry nominal wire parasitics. The three models were
 read back by OpenSTA without error, but none of them has yet been compared
-with flat timing of the block at its corner. They are not yet checked. The
-final databases built so far come from a detailed routing that stopped with
-router markers, and the block is not signed off. The present views
-therefore serve trial integration only, until views are built from a
-converged route.
+with flat timing of the block at its corner. They are not yet checked.
+Release 1.0 takes its views from the final database of release run r76
+(commit acc8bfa), whose detailed routing converged: the ECO stage left no
+router marker, and DRC and LVS of its GDS pass. The block is not signed
+off: that database misses setup at the slow corner by 0.299 ns on 43
+endpoints inside the block, and 6 pins are over the slew limit and one
+SRAM output over its capacitance limit. None of these is at a port. The
+views serve integration with those misses named; a later release replaces
+them.
 
 Pins
 ----
@@ -155,8 +159,8 @@ same net. These 192 crossings of each net are the sources of the block's IR
 analysis (``make power-sources``).
 
 The block's static drop from those crossings to its cells is limited to 3%
-of the supply on each of ``VDD`` and ``VSS``. It was 0.31% on ``VDD`` and
-0.38% on ``VSS`` in run r22. The chip's own drop from its supply to the
+of the supply on each of ``VDD`` and ``VSS``. It was 0.24% on ``VDD`` and
+0.31% on ``VSS`` in release run r76. The chip's own drop from its supply to the
 crossings adds to the block's, so the chip must budget its grid on top of
 the 3% that the block may take.
 

@@ -88,4 +88,6 @@ r72  2382fc1   global route        -0.254    -16.1       +0.050  194       --   
 r73  5330c7a   ECO stage, stopped  --        --          --      1,544     --       --          r70_port_buffers_and_memory_clock_pins.rst
 r74  1e61ad9   final, trial        -0.628    -7.4        +0.005  185       16       2,558,550   r70_port_buffers_and_memory_clock_pins.rst
 r75  1e61ad9   final, trial        -0.299    -3.9        +0.060  194       0        2,558,972   r70_port_buffers_and_memory_clock_pins.rst
+r76  acc8bfa   GDS, sign-off run   -0.299    -3.9        +0.060  194       0        2,558,972   r76_release_and_two_pass_eco.rst
+r77  ac71159   final, trial        -0.132    -0.4        +0.060  194       11       2,561,175   r76_release_and_two_pass_eco.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

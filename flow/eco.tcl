@@ -500,6 +500,23 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 check_antennas -report_file build/flow/${output}_antennas.rpt
 
+# A pass whose route ends with more router markers than its input hands on its input
+# unchanged, since a marker fails routing, DRC and LVS at sign-off: the second pass of
+# trial r77 gained 0.036 ns of setup and ended with 11 markers where the first had none.
+set file [open $::drc_report]
+set left [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$left > $markers} {
+  puts "eco: the pass left $left router markers against $markers in its input, which is handed on unchanged"
+  file copy -force $::drc_report build/flow/${output}_rejected_drc.rpt
+  file copy -force $input_markers $::drc_report
+  file copy -force build/flow/$input.odb build/flow/$output.odb
+  foreach suffix {"" _slow _fast} {
+    file copy -force build/flow/$input$suffix.spef build/flow/$output$suffix.spef
+  }
+  exit
+}
+
 write_db build/flow/$output.odb
 
 # timing after the change

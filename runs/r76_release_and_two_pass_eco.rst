@@ -1,10 +1,11 @@
-Runs r76 to r78: release r76, and an ECO stage in two passes
+Runs r76 to r79: release r76, and an ECO stage in two passes
 =============================================================
 
 Run r76 is ``make signoff NUM_CORES=8`` on a clean checkout of commit
-acc8bfa. Runs r77 and r78 are trials of commits ac71159 and f6bb421 on
-the routed database of run r75, each stage started by hand in a worktree
-at 6 threads.
+acc8bfa. Runs r77 to r79 are trials of the ECO stage in two passes
+(commits ac71159, f6bb421 and c14fd03) on the routed database of run r75,
+which equals run r76's, each stage started by hand in a worktree, r77 and
+r78 at 6 threads and r79 at 8.
 
 Run r76: release of acc8bfa
 ---------------------------
@@ -86,6 +87,9 @@ Fixes
 * Commit f6bb421: the antenna rounds repair a net that their diodes put
   over the fanout limit. The marker rounds stay plain reroutes (see run
   r77).
+* Commit c14fd03: a pass that ends with more router markers than its
+  input hands on its input's database, markers and parasitics unchanged,
+  and keeps its own marker report as ``<pass>_rejected_drc.rpt``.
 
 Run r77: trial of the two passes
 --------------------------------
@@ -119,12 +123,27 @@ with each such marker blocked on its layer, 0.5 um round, left the same 4,
 so the blockages were taken out of the flow again. This is open: a route
 that ends with markers fails the routing and LVS checks.
 
-Run r78: trial of f6bb421
+Run r78: void
+-------------
+
+Run r78 was to take the first pass of commit ac71159 and the second of
+f6bb421 on run r75's routed database. Its first pass buffered 35 drivers
+for capacitance and 161 drivers of long wires, and its slew fallback left
+no net over the limit; the router then kept 5 shorts between nets of
+u_capture on Metal2 and Metal3 through three marker rounds. The stage
+script in the run's worktree was replaced twice while that pass ran (by
+the versions of f6bb421 and c14fd03), and OpenROAD went on reading the new
+file from where it stood: the pass extracted twice, wrote slow parasitics
+at 1.27 times the nominal extraction instead of 1.12 (0.1064 against
+0.0836 pF on the net of ``clk``), read -0.546 ns (TNS -94.0 ns) on them,
+and left a database whose wires the router refused (DRT-1010,
+non-orthogonal wires). None of its figures stands, and the second pass was
+stopped. A stage script is not to be changed in a worktree whose run
+is going.
+
+Run r79: trial of c14fd03
 -------------------------
 
-Run r78 takes the first pass of commit ac71159 (which blocked persisting
-markers in its marker rounds) and the second pass of commit f6bb421 on
-run r75's routed database. Its first pass buffered 35 drivers for
-capacitance and 161 drivers of long wires, and its slew fallback left no
-net over the limit. The run had not finished when this record was
+Run r79 takes commit c14fd03 as committed, both passes at 8 threads, on
+run r75's routed database. It had not finished when this record was
 written.

@@ -90,4 +90,5 @@ r74  1e61ad9   final, trial        -0.628    -7.4        +0.005  185       16   
 r75  1e61ad9   final, trial        -0.299    -3.9        +0.060  194       0        2,558,972   r70_port_buffers_and_memory_clock_pins.rst
 r76  acc8bfa   GDS, sign-off run   -0.299    -3.9        +0.060  194       0        2,558,972   r76_release_and_two_pass_eco.rst
 r77  ac71159   final, trial        -0.132    -0.4        +0.060  194       11       2,561,175   r76_release_and_two_pass_eco.rst
+r78  ac71159   ECO stage, void     --        --          --      194       --       --          r76_release_and_two_pass_eco.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

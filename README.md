@@ -15,9 +15,9 @@ The figures below are those of release run r76: `make signoff` at 8
 threads on a clean checkout of commit acc8bfa, which reached its GDS in
 2 h 26 min and ended after 3 h 50 min. The picture is its routed GDS
 (Metal2 to Metal4, SRAM outlines). Later commits are named where a figure
-comes from a trial run (r77, r78: the ECO stage in two passes, commits
-ac71159 and f6bb421, on the routed database of run r75, which equals run
-r76's).
+comes from a trial run (r77: a first version of the ECO stage in two
+passes, commit ac71159, on the routed database of run r75, which equals
+run r76's).
 
 **The block is not signed off.** The RTL is frozen at commit 2691483 and
 passes every bench run and every function check of the sign-off command.
@@ -76,9 +76,9 @@ Open, on release run r76 (commit acc8bfa): the routed setup slack
 (-0.299 ns), 6 slew pins and 1 SRAM output over its capacitance limit,
 the clock nets' pieces on Metal2 and Metal3, and the record of a passing
 release. Routing, antennas, DRC, LVS, clocks, IR, the port buffers and the
-SRAM clock lead pass there. The ECO stage in two passes (commits ac71159
-and f6bb421) has run only as trials on run r75's route (r77, r78), not yet
-in a release.
+SRAM clock lead pass there. The ECO stage in two passes (commits ac71159,
+f6bb421 and c14fd03) has run only as a trial of a first version on run
+r75's route (r77), not yet as committed nor in a release.
 
 ## Layout of the repository
 

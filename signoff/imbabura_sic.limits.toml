@@ -66,7 +66,7 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# throughput and latency, from the workload run of the testbench
+# latency and throughput, from the workload run of the testbench
 [[goal]]
 figure = "bench_window_cycles"    # last snapshot of a window to its last symbol
 max = 20480
@@ -75,8 +75,16 @@ max = 20480
 figure = "bench_first_symbol_cycles"   # last snapshot of a window to its first symbol
 max = 600
 
+# windows of four users that follow one another without a pause at one snapshot per 80 cycles,
+# every symbol as the model's: one window with four users per 20,480 cycles, sustained
 [[goal]]
-figure = "bench_update_cycles"    # longest inverse update loop, with LANES = 2
+figure = "bench_sustained_windows"
+min = 10
+
+# longest inverse update loop with LANES = 2: the first read of one pass to the first read of the
+# next pass on the same context, when that pass is ready; back-to-back passes start no further apart
+[[goal]]
+figure = "bench_update_cycles"
 max = 72
 
 # outline fixed at RTL freeze: 52% starting utilization, die 2451.84 x 1644.30 um

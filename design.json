@@ -69,7 +69,8 @@
       "+test=reset_reg",
       "+test=regmap",
       "+test=disable",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=sparse"
     ]
   },
   "spec": "doc/specification.rst",

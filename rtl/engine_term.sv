@@ -110,7 +110,7 @@ module engine_term (
 
   // a sum of two rows in four parts, the upper three for both carries in; the parts are joined
   // by carry selection in the next cycle
-  function automatic logic [105:0] split_sum(input logic [57:0] x, input logic [57:0] y, input logic [1:0] carry);
+  function automatic logic [105:0] split_sum(input logic [57:0] x, input logic [57:0] y);
     logic [15:0] low;
     logic [15:0] lower0;
     logic [15:0] lower1;
@@ -118,7 +118,7 @@ module engine_term (
     logic [15:0] upper1;
     logic [12:0] high0;
     logic [12:0] high1;
-    low = {1'b0, x[14:0]} + {1'b0, y[14:0]} + 16'(carry);
+    low = {1'b0, x[14:0]} + {1'b0, y[14:0]};
     lower0 = {1'b0, x[29:15]} + {1'b0, y[29:15]};
     lower1 = {1'b0, x[29:15]} + {1'b0, y[29:15]} + 16'd1;
     upper0 = {1'b0, x[44:30]} + {1'b0, y[44:30]};
@@ -136,23 +136,28 @@ module engine_term (
     return {upper[15] ? parts[105:93] : parts[92:80], upper[14:0], lower[14:0], parts[14:0]};
   endfunction
 
-  // den = t1_sum + t1_carry and -den = ~t1_sum + ~t1_carry + 2. A downdate is guarded when
-  // K - s <= K >> 10, that is when s - K + (K >> 10) >= 0.
+  // den = t1_sum + t1_carry and -den = ~t1_sum + ~t1_carry + 2. The 2 goes in through a
+  // compressor, because as a carry into the low part it would be lost when both rows end in
+  // 15 zero bits. A downdate is guarded when K - s <= K >> 10, that is when
+  // s - K + (K >> 10) >= 0.
   logic [57:0]   t1_sum;
   logic [57:0]   t1_carry;
+  logic [56:0]   negated_x;
+  logic [56:0]   negated_y;
   logic [56:0]   guard_x;
   logic [56:0]   guard_y;
   logic [105:0]  den_parts;
   logic [105:0]  negated_parts;
   logic [105:0]  guard_parts;
 
+  assign {negated_x, negated_y} = compress3_57(~t1_sum[56:0], ~t1_carry[56:0], 57'd2);
   assign {guard_x, guard_y} = compress3_57(t1_sum[56:0], t1_carry[56:0], 57'(k_value[40:10]));
 
   always_ff @(posedge clk) begin
     if (s_last) begin
-      den_parts <= split_sum(t1_sum, t1_carry, 2'd0);
-      negated_parts <= split_sum(~t1_sum, ~t1_carry, 2'd2);
-      guard_parts <= split_sum({1'b0, guard_x}, {1'b0, guard_y}, 2'd0);
+      den_parts <= split_sum(t1_sum, t1_carry);
+      negated_parts <= split_sum({1'b0, negated_x}, {1'b0, negated_y});
+      guard_parts <= split_sum({1'b0, guard_x}, {1'b0, guard_y});
     end
   end
 
@@ -538,7 +543,7 @@ module engine_term (
     t1_sum <= z_sum;
     t1_carry <= z_carry;
     t1_component <= t0_component;
-    z_parts <= split_sum(t1_sum, t1_carry, 2'd0);
+    z_parts <= split_sum(t1_sum, t1_carry);
     t2_component <= t1_component;
   end
 

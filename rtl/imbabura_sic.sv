@@ -80,6 +80,7 @@ module imbabura_sic (
   logic [255:0] cmd_vector;
   logic [40:0]  cmd_k;
   logic         pass_done;
+  logic [1:0]   pass_kind;
   logic         weights_valid;
   logic [255:0] weights_vec;
   logic [18:0]  weights_rs;
@@ -193,6 +194,7 @@ module imbabura_sic (
     .snap_rd_valid     (snap_rd_valid),
     .snap_rd_data      (snap_rd_data),
     .pass_done         (pass_done),
+    .pass_kind         (pass_kind),
     .weights_valid     (weights_valid),
     .weights_vec       (weights_vec),
     .weights_rs        (weights_rs),
@@ -279,7 +281,8 @@ module imbabura_sic (
     .cmd_first       (cmd_first),
     .cmd_index       (cmd_index),
     .cmd_buf         (cmd_buf),
-    .pass_done       (pass_done)
+    .pass_done       (pass_done),
+    .pass_kind       (pass_kind)
   );
 
 endmodule

@@ -29,6 +29,7 @@ module inverse_engine #(
 
   // pass results
   output logic         pass_done,
+  output logic [1:0]   pass_kind,
   output logic         weights_valid,
   output logic [255:0] weights_vec,
   output logic [18:0]  weights_rs,
@@ -533,6 +534,7 @@ module inverse_engine #(
   );
 
   assign pass_done = term_done;
+  assign pass_kind = term_kind;
   assign weights_valid = term_done && term_weights;
   assign guard_event = term_done && guard_hit;
   assign weight_zero_event = term_done && weight_zero;

@@ -24,7 +24,8 @@ module sequencer (
   output logic        cmd_first,
   output logic [7:0]  cmd_index,
   output logic        cmd_buf,
-  input  logic        pass_done
+  input  logic        pass_done,
+  input  logic [1:0]  pass_kind
 );
 
   // the symbol of snapshot t in slot i is sampled at T + 384 + 2816 i + 8 t, and the
@@ -46,7 +47,6 @@ module sequencer (
   logic        build_buffer;
   logic        build_ready;
   logic        window_built;
-  logic        engine_busy;
   logic        weights_pending;
   logic        downdate_pending;
   logic        correction_pending;
@@ -92,8 +92,9 @@ module sequencer (
   assign build_ready = build_lag || build_next < written_count;
 
   // engine commands, cancellation passes first; the next user's weights pass also goes
-  // ahead of builds while its g is formed
-  assign issue = !cmd_valid && cmd_ready && !engine_busy;
+  // ahead of builds while its g is formed. The engine takes a command while a pass runs, so
+  // the next one is ready when the loop closes.
+  assign issue = !cmd_valid && cmd_ready;
   assign holding = prepare_pending || forming;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,7 +102,6 @@ module sequencer (
       build_lag <= 1'b0;
       build_next <= '0;
       window_built <= 1'b0;
-      engine_busy <= 1'b0;
       cmd_valid <= 1'b0;
       cmd_type <= PASS_BUILD;
       cmd_ctx <= 1'b0;
@@ -115,7 +115,6 @@ module sequencer (
       build_lag <= 1'b0;
       build_next <= '0;
       window_built <= 1'b0;
-      engine_busy <= 1'b0;
       cmd_valid <= 1'b0;
       weights_pending <= 1'b0;
       downdate_pending <= 1'b0;
@@ -123,9 +122,6 @@ module sequencer (
     end else begin
       if (cmd_valid && cmd_ready) begin
         cmd_valid <= 1'b0;
-        engine_busy <= 1'b1;
-      end else if (pass_done) begin
-        engine_busy <= 1'b0;
       end
 
       if (boundary) begin
@@ -259,7 +255,8 @@ module sequencer (
         prepare_pending <= 1'b1;
       end
 
-      if (prepare_pending && engine_busy && pass_done && cmd_type == PASS_CORRECTION) begin
+      // the next command may already be taken, so the finished pass is known by its own kind
+      if (prepare_pending && pass_done && pass_kind == PASS_CORRECTION) begin
         prepare_pending <= 1'b0;
         prepare <= 1'b1;
         forming <= 1'b1;

@@ -89,6 +89,9 @@ module imbabura_sic_tb;
   int boundary_edge [$];
   int first_symbol_edge [WINDOW_LIMIT];
   int last_symbol_edge_of [WINDOW_LIMIT];
+  int matched_symbols [WINDOW_LIMIT];
+  bit window_failed [WINDOW_LIMIT];
+  bit window_paced [WINDOW_LIMIT];
   int accepted_snapshots;
   int last_accepted_edge;
 
@@ -127,10 +130,39 @@ module imbabura_sic_tb;
   endfunction
 
   task automatic finish_fail();
+    if (test_name == "workload")
+      $display("FIGURE sustained_windows %0d", sustained_windows());
     $display("BENCH FAIL (%0d errors, test %s)", error_count, test_name);
     $error("imbabura_sic_tb: test %s failed", test_name);
     $finish;
   endtask
+
+  // window of the symbols seen at an edge, from the boundaries so far
+  function automatic int window_at(input int edge_number);
+    int window;
+    window = boundary_edge.size() - 1;
+    while (window >= 0 && boundary_edge[window] >= edge_number)
+      window--;
+    return window;
+  endfunction
+
+  task automatic window_fail(input int edge_number, input string message);
+    int window;
+    window = window_at(edge_number);
+    if (window >= 0 && window < WINDOW_LIMIT)
+      window_failed[window] = 1'b1;
+    fail(message);
+  endtask
+
+  // windows of four users, each snapshot 80 cycles after the one before, every symbol as expected
+  function automatic int sustained_windows();
+    int count;
+    count = 0;
+    foreach (boundary_edge[w])
+      if (w < WINDOW_LIMIT && window_paced[w] && !window_failed[w] && matched_symbols[w] == 4 * 256)
+        count++;
+    return count;
+  endfunction
 
   task automatic fail(input string message);
     error_count++;
@@ -411,21 +443,21 @@ module imbabura_sic_tb;
       fail($sformatf("symbols %0d cycles apart", edge_number - last_symbol_edge));
 
     item = (symbol_index < symbol_count) ? expected[symbol_index + 1] : '0;
+    window = window_at(edge_number);
     if (sym_valid) begin
       if (symbol_index < symbol_count && symbol_edge(item) == edge_number) begin
         if (sym_data != item[39:0])
-          fail($sformatf("symbol %0d at edge %0d is %010h, expected %010h",
-                         symbol_index, edge_number, sym_data, item[39:0]));
+          window_fail(edge_number, $sformatf("symbol %0d at edge %0d is %010h, expected %010h",
+                                             symbol_index, edge_number, sym_data, item[39:0]));
+        else if (window >= 0 && window < WINDOW_LIMIT)
+          matched_symbols[window]++;
         symbol_index++;
       end else begin
-        fail($sformatf("unexpected symbol %010h (user %0d, snapshot %0d) at edge %0d",
-                       sym_data, sym_data[39:38], sym_data[37:30], edge_number));
+        window_fail(edge_number, $sformatf("unexpected symbol %010h (user %0d, snapshot %0d) at edge %0d",
+                                           sym_data, sym_data[39:38], sym_data[37:30], edge_number));
       end
       last_symbol_edge = edge_number;
 
-      window = boundary_edge.size() - 1;
-      while (window >= 0 && boundary_edge[window] >= edge_number)
-        window--;
       if (window >= 0 && window < WINDOW_LIMIT) begin
         if (first_symbol_edge[window] < 0)
           first_symbol_edge[window] = edge_number;
@@ -433,7 +465,8 @@ module imbabura_sic_tb;
       end
     end else if (symbol_index < symbol_count && symbol_edge(item) == edge_number) begin
       if (!item[71])
-        fail($sformatf("missing symbol %0d (%010h) at edge %0d", symbol_index, item[39:0], edge_number));
+        window_fail(edge_number, $sformatf("missing symbol %0d (%010h) at edge %0d", symbol_index, item[39:0],
+                                           edge_number));
       else if (trace)
         $display("trace: optional symbol %0d not presented at edge %0d", symbol_index, edge_number);
       symbol_index++;
@@ -442,7 +475,11 @@ module imbabura_sic_tb;
 
   // window boundaries for the figures, from the acceptance rules
   task automatic count_snapshot(input int edge_number);
+    int window;
     if (accepted_snapshots == 0 || edge_number - last_accepted_edge >= 80) begin
+      window = boundary_edge.size();
+      if (accepted_snapshots > 0 && edge_number - last_accepted_edge != 80 && window < WINDOW_LIMIT)
+        window_paced[window] = 1'b0;
       accepted_snapshots++;
       last_accepted_edge = edge_number;
       if (accepted_snapshots % 256 == 0)
@@ -481,6 +518,7 @@ module imbabura_sic_tb;
       fail("no window emitted symbols");
     $display("FIGURE first_symbol_cycles %0d", offset);
     $display("FIGURE window_cycles %0d", window_cycles);
+    $display("FIGURE sustained_windows %0d", sustained_windows());
   endtask
 
   // watchdog
@@ -530,6 +568,9 @@ module imbabura_sic_tb;
     for (int w = 0; w < WINDOW_LIMIT; w++) begin
       first_symbol_edge[w] = -1;
       last_symbol_edge_of[w] = -1;
+      matched_symbols[w] = 0;
+      window_failed[w] = 1'b0;
+      window_paced[w] = 1'b1;
     end
 
     rst_n = 1'b0;

@@ -357,8 +357,9 @@ registers are ignored.
      - ``UPDATE_CYCLES``
      - RO
      - 0x0000_0000
-     - [7:0] longest inverse update loop since reset, in ``clk`` cycles,
-       saturating at 255
+     - [7:0] longest inverse update loop since reset, from the first read
+       of a pass to the first cycle in which the next pass on its context
+       can read, in ``clk`` cycles, saturating at 255
    * - 0x0C
      - ``WINDOWS``
      - RO
@@ -377,7 +378,8 @@ nothing. Clearing it stops capture, processing and symbols: from the edge
 after the execution edge no snapshot or descriptor beat is accepted, the
 windows in progress are dropped with their descriptors and staged beats,
 and no symbol is presented at or after the second edge after the execution
-edge. A symbol of a dropped window is never presented, also when
+edge. A symbol due at the edge after the execution edge may still be
+presented. A symbol of a dropped window is never presented, also when
 ``ENABLE`` is set again shortly after. Dropping a window sets no status bit.
 
 ``CTRL.LOAD_SEL`` takes the written value only when ``ENABLE`` is 0 before
@@ -401,11 +403,12 @@ are set as follows:
      - a beat that is discarded or discards staged beats, no later than the
        second edge after the edge at which it is offered
    * - ``DOWNDATE_GUARD``
-     - a guarded downdate after slot ``i``, no later than the first symbol
-       edge of slot ``i+1``
+     - a guarded downdate after slot ``i``, after the last symbol of slot
+       ``i`` and no later than the first symbol edge of slot ``i+1``
    * - ``WEIGHT_ZERO``
-     - a weights pass with ``s <= 0`` for slot ``i``, no later than the
-       first symbol edge of slot ``i``
+     - a weights pass with ``s <= 0`` for slot ``i``, after ``T`` for slot 0
+       and after the last symbol of slot ``i-1`` otherwise, and no later
+       than the first symbol edge of slot ``i``
 
 ``WINDOWS`` counts a window when its processing is complete: at the edge
 after its last symbol, or at ``T + 384`` for a window without users. A
@@ -450,6 +453,9 @@ Colliding requests
    * - a read of ``WINDOWS`` or ``UPDATE_CYCLES`` at the edge at which it
        changes
      - the read returns the old value
+   * - a write that clears ``ENABLE``, executed at the edge at which a
+       window is counted
+     - the window is counted or not, either can happen
    * - two descriptors of one user in one period
      - the later one is used
    * - the processed window's symbols and the next window's capture
@@ -467,8 +473,8 @@ reset is not seen. ``reg_ack`` is cleared only by ``rst_reg_n``, so it
 changes only on ``clk_reg`` edges, and once high it stays high until
 ``reg_req`` is sampled low, also across ``rst_n``.
 
-Either reset must stay low for at least 40 ns, two ``clk_reg`` periods,
-so that the other domain samples it. A shorter ``rst_n`` pulse can be
+Either reset must stay low for at least two ``clk_reg`` periods (40 ns at
+50 MHz), so that the other domain samples it. A shorter ``rst_n`` pulse can be
 missed by the ``clk_reg`` side, and a write acknowledged with its data from
 before the reset is then executed again after the release.
 

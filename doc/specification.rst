@@ -224,9 +224,10 @@ writes bank ``l`` of the other. Each lane performs one complex
 multiply-accumulate of a 32-bit by a 16-bit operand per cycle. An
 off-diagonal element costs three of them (the pending term and the two
 products) and a diagonal one two, so each lane spends 50 cycles on its 18
-elements. The update loop, from the first read of one pass to the first
-read of the next pass on the same context, is at most 72 cycles. The
-longest loop measured since reset is held in ``UPDATE_CYCLES``.
+elements. The update loop runs from the first read of one pass to the
+first cycle in which the next pass on the same context can read, and a
+pass whose command is ready starts in that cycle. It is at most 72 cycles.
+The longest loop measured since reset is held in ``UPDATE_CYCLES``.
 
 A lane forms its complex product ``a b`` from three real products,
 ``k = (a.I + a.Q) b.I``, ``a.Q (b.I + b.Q)`` and ``a.I (b.Q - b.I)``, with
@@ -238,11 +239,14 @@ components of ``a``. The products are exact, so the results are those of
 the four-product form.
 
 Passes are served one at a time. A weights, downdate or correction pass
-whose input is ready goes ahead of a build pass. A build pass ``n`` can
-start once snapshot ``n`` is in the buffer and pass ``n-1`` is done. The
-weight vector is read from the pending-term store in the cycle in which
-a weights pass is done, so a pass on the other context starts one cycle
-later. This does not lengthen the update loop.
+whose input is ready goes ahead of a build pass. The engine takes the next
+command once the running pass has read its vector and ``K``, and a build
+command then fetches its snapshot, so the next pass is ready when the
+running one is done. A build pass ``n`` can start once snapshot ``n`` is in
+the buffer and pass ``n-1`` is done. The weight vector is read from the
+pending-term store in the cycle in which a weights pass is done, so a pass
+on the other context starts one cycle later. This does not lengthen the
+update loop.
 
 The engine's wide selects start at registers. The lanes' phase and
 operand indices, the read context of the pending-term store, the
@@ -289,7 +293,8 @@ read:
 
 After the last snapshot of the slot the canceller forms
 ``zc(j) = sat(div(32 zd(j) + D, 2 D), 16)``, ``ec(j) = sat(g(j) - zc(j), 16)``
-and ``K = div(2^(2L+24), D)``. The downdate pass removes ``D zc zc^H``
+and ``K = div(2^(2L+24), D)``. D is added to each component, so each is
+rounded to nearest. The downdate pass removes ``D zc zc^H``
 from the covariance and the correction pass adds ``D ec ec^H``, so the
 inverse describes the window as it was cancelled with the descriptor's
 channel. These two passes and the weights pass of the next user run in the
@@ -359,16 +364,15 @@ weights pass of the first user, then a downdate, a correction and a weights
 pass in each of the three gaps. At 72 cycles a pass that is 19,152 cycles,
 within the 20,480 cycles of a window at one snapshot per 80 cycles. Each SIC
 pass delays the build of the next window by one pass, and the build catches
-up by what each 80-cycle snapshot period leaves over a pass. The next build
-command follows ``pass_done`` by about six cycles, so with the 71-cycle
-loop a build pass starts every 77 cycles and the build gains only 3 cycles
-in each snapshot period, not the 8 that the loop alone would leave. The
-ten SIC passes of a window have all started 9,000 cycles after its
-boundary. The bench's workload run passes with back-to-back windows at
-71 cycles; with a 72-cycle loop the build was still five passes behind at
-the next boundary and the weights pass started after the first symbol was
-due, so the loop has no spare cycle until the build command is issued
-ahead of ``pass_done``.
+up by what each 80-cycle snapshot period leaves over a pass. The sequencer
+issues a command as soon as the engine can take it, so back-to-back passes
+start one loop apart, and with the 71-cycle loop the build gains 9 cycles
+in each snapshot period. The three SIC passes of a gap put it 213 cycles
+behind, which it makes up within 24 snapshot periods, well before the next
+gap. Every build pass of a window but the last has therefore started when
+its last snapshot is accepted, and back-to-back four-user windows keep this
+for as long as they are sent. The bench's workload run has twelve such
+windows.
 
 The first-symbol offset ``F`` must cover, from the boundary, the capture of
 snapshot 255 into its buffer and the read back (about 5 cycles), build pass
@@ -382,8 +386,10 @@ most 200 cycles), a build pass in progress (72), the downdate and
 correction passes, the forming of the next user's ``g`` (about 20 cycles,
 since the canceller holds ``ec`` in the same register until the correction
 pass is done), the weights pass and the weight load, and leaves about 240
-cycles. With four users ``window_cycles`` is
-``384 + 3 * 2816 + 8 * 255 = 10,872``, within 20,480.
+cycles. With four users the last symbol leaves
+``384 + 3 * 2816 + 8 * 255 = 10,872`` cycles after the boundary
+(``window_cycles``). This is a latency. The throughput follows from the
+build keeping pace, above.
 
 Accuracy
 ~~~~~~~~
@@ -393,7 +399,9 @@ against double precision, over windows of one to four QPSK users at 0 to
 20 dB per element with noise of 16 LSB rms per component and the reset
 loading (``L = 10``). After the 256 build updates the inverse differs from
 ``delta R^-1`` by at most 3.6e-6 (relative Frobenius norm, 20 windows). The
-SINR of every served user with the model's weights lies within 0.031 dB of
+SINR of every served user (the power of the user's part of ``w^H x`` over
+that of the rest, over the window as its slot reads it) with the model's
+weights lies within 0.031 dB of
 that with weights from an inverse recomputed in double precision from the
 cancelled window (100 windows). These figures come from the model tests of
 the build and of the weights.
@@ -729,7 +737,7 @@ The testbench drives the ports only, and every symbol is compared with the
 reference model's output for the same case file. The case files in
 ``tests/cases`` are written by ``model/gen_cases.py``. The sign-off
 command's mutant check runs the bench against faults that it places in the
-synthesized logic. Four of its faults leave every port unchanged in any
+synthesized logic. Five of its faults leave every port unchanged in any
 use that the interface allows, so no stimulus can catch them:
 
 =========================================  ==================================================
@@ -757,6 +765,16 @@ its reset (``engine_lane``)                reset and the next write of ``CTRL``.
                                            the engine's own copy is 0, so no pass starts, and
                                            the lane's other control flops are reset, so the
                                            lane issues no operation and writes no bank.
+``term_kind`` loaded in every cycle but    The term reads the kind only at its decision, one
+that of ``s_ready`` (``engine_term``)      cycle after ``s_ready`` and before a later command
+                                           can be taken. With ``pass_kind`` following the
+                                           command register, the sequencer sees the end of
+                                           the downdate as that of the correction once the
+                                           correction is taken, and forms the next ``g``
+                                           early. The correction's vector is loaded at its
+                                           take, so ``g`` replaces nothing still to be read,
+                                           and only the weights pass and the builds behind
+                                           it start earlier, within the fixed schedule.
 =========================================  ==================================================
 
 Flat timing across a hierarchy does not apply to this block, because it is

@@ -475,7 +475,11 @@ proc marker_nets {markers} {
   return [lsort -unique $names]
 }
 set block [ord::get_db_block]
-for {set round 1} {$round <= 2} {incr round} {
+set marker_rounds 2
+if {[info exists ::env(ECO_MARKER_ROUNDS)]} {
+  set marker_rounds $::env(ECO_MARKER_ROUNDS)
+}
+for {set round 1} {$round <= $marker_rounds} {incr round} {
   set names [marker_nets [marker_list $::drc_report]]
   if {[llength $names] == 0} {
     break

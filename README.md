@@ -131,7 +131,8 @@ default 0). Each ECO pass repairs a route with at most
 `ECO_MAX_MARKERS` markers (default 1,000) on extracted parasitics, buffers
 weak drivers of long wires on near-critical paths, inserts diodes, and
 routes the changed nets again (`ECO_ANTENNA_ROUNDS` further
-diode rounds, default 3). Stage figures in `runs/` name their thread count
+diode rounds, default 3), and reroutes the nets at the router's last
+markers (`ECO_MARKER_ROUNDS` rounds, default 2). Stage figures in `runs/` name their thread count
 (`NUM_CORES`), since results repeat exactly only at a fixed one.
 
 `make views` gathers the GDS, the abstract LEF, Liberty for the slow,

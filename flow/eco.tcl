@@ -510,13 +510,19 @@ check_antennas -report_file build/flow/${output}_antennas.rpt
 set file [open $::drc_report]
 set left [regexp -all -line {^violation type:} [read $file]]
 close $file
+# The copies are dated now, since a copy keeps its source's date and make then took the
+# handed-on database for older than the parasitics that it was built after, and built
+# the stage again inside the first check of run r80.
 if {$left > $markers} {
   puts "eco: the pass left $left router markers against $markers in its input, which is handed on unchanged"
   file copy -force $::drc_report build/flow/${output}_rejected_drc.rpt
-  file copy -force $input_markers $::drc_report
-  file copy -force build/flow/$input.odb build/flow/$output.odb
+  set copies [list $input_markers $::drc_report build/flow/$input.odb build/flow/$output.odb]
   foreach suffix {"" _slow _fast} {
-    file copy -force build/flow/$input$suffix.spef build/flow/$output$suffix.spef
+    lappend copies build/flow/$input$suffix.spef build/flow/$output$suffix.spef
+  }
+  foreach {source copy} $copies {
+    file copy -force $source $copy
+    file mtime $copy [clock seconds]
   }
   exit
 }

@@ -66,8 +66,13 @@ router marker, and DRC and LVS of its GDS pass. The block is not signed
 off: that database misses setup at the slow corner by 0.299 ns on 43
 endpoints inside the block, and 6 pins are over the slew limit and one
 SRAM output over its capacitance limit. None of these is at a port. The
-views serve integration with those misses named; a later release replaces
-them.
+views serve integration with those misses named. Its RTL is older than
+two mends (commit 9ded5bc): back-to-back four-user windows at one snapshot
+per 80 cycles lost their weights from the seventh window on, and a negative
+denominator whose carry-save rows end in 15 zero bits was taken 2^16 too
+small. Release run r80 of the mended RTL ended with 20 router shorts at the
+top edge of ``u_capture/u_buf_b0``, so its views are not handed over. The
+next release with a converged route replaces release 1.0.
 
 Pins
 ----
@@ -177,7 +182,8 @@ Memories). That lead is inside the block and is not seen at its pins.
 
 Both resets are active low, assert asynchronously and are released inside
 the block through two-flop synchronizers. The chip need not synchronize
-their release. Either reset must stay low for at least 40 ns. The block
+their release. Either reset must stay low for at least two ``clk_reg``
+periods (40 ns at 50 MHz). The block
 bounds the path from each reset pin to its flops at one ``clk`` period.
 While ``rst_n`` is low the block accepts no snapshot or descriptor and
 presents no symbol.

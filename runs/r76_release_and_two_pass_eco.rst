@@ -145,5 +145,6 @@ Run r79: trial of c14fd03
 -------------------------
 
 Run r79 takes commit c14fd03 as committed, both passes at 8 threads, on
-run r75's routed database. It had not finished when this record was
-written.
+run r75's routed database. It was still in the first pass's antenna rounds
+when its session ended, and the machine that held it was replaced, so no
+figure of it remains. Release run r80 was the first to run c14fd03.

@@ -91,4 +91,7 @@ r75  1e61ad9   final, trial        -0.299    -3.9        +0.060  194       0    
 r76  acc8bfa   GDS, sign-off run   -0.299    -3.9        +0.060  194       0        2,558,972   r76_release_and_two_pass_eco.rst
 r77  ac71159   final, trial        -0.132    -0.4        +0.060  194       11       2,561,175   r76_release_and_two_pass_eco.rst
 r78  ac71159   ECO stage, void     --        --          --      194       --       --          r76_release_and_two_pass_eco.rst
+r79  c14fd03   ECO stage, lost     --        --          --      194       --       --          r76_release_and_two_pass_eco.rst
+r80  9ded5bc   GDS, sign-off run   -0.524    -16.4       -0.022  186       20       2,554,986   r80_release_mended_rtl.rst
+r81  fbbe230   ECO stage, trial    -0.381    -1.6        -0.000  186       10       --          r80_release_mended_rtl.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

@@ -150,10 +150,23 @@ Its ten markers are the same Via4 shorts at ``u_buf_b0``'s top edge. The
 repair is worth about 0.14 ns of setup and 15 ns of TNS once the route
 keeps it.
 
+Trial r82
+---------
+
+A probe on run r80's routed database at 8 threads (a script outside the
+flow, not committed): a Via4 obstruction from 0.10 um below to 0.25 um
+above the top edge of each memory whose pins face up (``u_buf_b0``,
+``u_buf_b1``, ``u_inv_y0``, ``u_inv_y1``), then the seven nets named at
+the markers taken up and routed again, ten iterations. It left 13 markers
+against 20: three cut shorts where the router placed its Via4 inside the
+obstruction on the track at y = 318.78 um all the same, and ten Metal4
+shorts at the same edge. The nets keep coming down from that Metal5 track
+there, so a blockage of the cut alone does not move them.
+
 Next
 ----
 
-* Keep the Via4 off the Metal5 track just above the top edge of each
-  memory whose pins face up (a blockage on that cut layer over the
-  memory's width, outside its signal pins), at detailed routing.
+* Find why these nets come down to Metal4 at ``u_buf_b0``'s top edge (the
+  Metal5 tracks there, between reserved tracks and supply straps) and keep
+  them off it, at detailed routing.
 * Let a pass keep the state of its best round instead of all or nothing.

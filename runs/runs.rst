@@ -94,4 +94,5 @@ r78  ac71159   ECO stage, void     --        --          --      194       --   
 r79  c14fd03   ECO stage, lost     --        --          --      194       --       --          r76_release_and_two_pass_eco.rst
 r80  9ded5bc   GDS, sign-off run   -0.524    -16.4       -0.022  186       20       2,554,986   r80_release_mended_rtl.rst
 r81  fbbe230   ECO stage, trial    -0.381    -1.6        -0.000  186       10       --          r80_release_mended_rtl.rst
+r82  40e219b   route probe         --        --          --      186       13       --          r80_release_mended_rtl.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

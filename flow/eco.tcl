@@ -440,6 +440,15 @@ if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
 # A diode is a load, and in the second pass on run r75's route the diodes of these rounds
 # put two repair buffers over the fanout limit of 8 (10 and 9 loads), so a net over it is
 # repaired after the diodes.
+# Repaired to the limit itself, such a net came back full: on run r83's route the net
+# from u_descriptor_store/beat[7] into the field[7] registers took one more diode in each
+# later round, went over the limit again, and was buffered again behind the last buffer,
+# until eight buffers stood in series (six sg13g2_buf_1) and the stage ended at -0.394 ns
+# with that net still over the antenna rule. A net over the limit is therefore split to
+# fanout_headroom loads fewer than the limit, so that the diodes of two more rounds fit
+# on each part, and the parts get no sg13g2_buf_1.
+set fanout_limit 8
+set fanout_headroom 2
 proc repair_fanout_nets {} {
   set names [limit_report_pins -max_fanout]
   if {[llength $names] == 0} {
@@ -447,6 +456,8 @@ proc repair_fanout_nets {} {
   }
   estimate_parasitics -placement
   read_corner_parasitics build/flow/$::input
+  set_max_fanout [expr {$::fanout_limit - $::fanout_headroom}] [current_design]
+  set_dont_use sg13g2_buf_1
   foreach name $names {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
@@ -455,6 +466,8 @@ proc repair_fanout_nets {} {
     puts "eco: net of $name over the fanout limit"
     rsz::repair_net_cmd [get_nets -of_objects $pin] 0 0 0
   }
+  unset_dont_use sg13g2_buf_1
+  set_max_fanout $::fanout_limit [current_design]
 }
 for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
   eco_round {

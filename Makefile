@@ -64,7 +64,10 @@ $(FLOW)/eco.sum: $(FLOW)/routed.sum flow/extract.tcl flow/eco.tcl flow/eco_repor
 $(FLOW)/eco2.sum: $(FLOW)/eco.sum flow/extract.tcl flow/eco.tcl flow/eco_report.tcl $(SETUP) $(SDC) FORCE
 	$(stage_sum)
 
-$(FLOW)/final.sum: $(FLOW)/eco2.sum flow/final.tcl $(SETUP) $(SDC) FORCE
+$(FLOW)/eco3.sum: $(FLOW)/eco2.sum flow/extract.tcl flow/eco.tcl flow/eco_report.tcl $(SETUP) $(SDC) FORCE
+	$(stage_sum)
+
+$(FLOW)/final.sum: $(FLOW)/eco3.sum flow/final.tcl $(SETUP) $(SDC) FORCE
 	$(stage_sum)
 
 # synthesis by the stock flow
@@ -116,7 +119,11 @@ $(FLOW)/eco.odb: $(FLOW)/eco.sum $(FLOW)/routed.odb
 $(FLOW)/eco2.odb: $(FLOW)/eco2.sum $(FLOW)/eco.odb
 	ECO_INPUT=eco ECO_OUTPUT=eco2 $(call run_stage,eco,eco2)
 
-$(FLOW)/final.odb: $(FLOW)/final.sum $(FLOW)/eco2.odb
+# the third pass, on the parasitics that the second extracted from its route
+$(FLOW)/eco3.odb: $(FLOW)/eco3.sum $(FLOW)/eco2.odb
+	ECO_INPUT=eco2 ECO_OUTPUT=eco3 $(call run_stage,eco,eco3)
+
+$(FLOW)/final.odb: $(FLOW)/final.sum $(FLOW)/eco3.odb
 	$(call run_stage,final,final)
 
 # GDS, streamed from the final DEF with the kit's cell and memory layouts
@@ -177,7 +184,7 @@ global: $(FLOW)/chains.odb
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/routed.odb
-eco: $(FLOW)/eco2.odb
+eco: $(FLOW)/eco3.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -280,7 +287,7 @@ check-power-sources: $(FLOW)/final.odb
 	cmp $(FLOW)/power_sources.toml signoff/power_sources.toml
 
 # project checks on the latest database: scan shift, unknowns after reset, rule reports
-LATEST_ODB := $(firstword $(wildcard $(FLOW)/final.odb $(FLOW)/eco2.odb $(FLOW)/eco.odb $(FLOW)/routed.odb) $(FLOW)/placed.odb)
+LATEST_ODB := $(firstword $(wildcard $(FLOW)/final.odb $(FLOW)/eco3.odb $(FLOW)/eco2.odb $(FLOW)/eco.odb $(FLOW)/routed.odb) $(FLOW)/placed.odb)
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELL_MODELS := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \

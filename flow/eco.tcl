@@ -1,11 +1,13 @@
 source flow/setup.tcl
-# The stage runs twice. Its first pass starts from the routed database with the
-# parasitics of a separate extraction; the second starts from the first pass's database
-# with the parasitics that the first pass extracted after writing it. Each pass reroutes
-# the nets that it changed, and the reroute moves their loads: on run r75's route one
-# memory output went from 50.8 to 62.0 fF and six pins from under to over the slew limit
-# after the single pass of the time, which could not see them. ECO_INPUT and ECO_OUTPUT
-# name the databases (routed and eco for the first pass, eco and eco2 for the second).
+# The stage runs three times. Its first pass starts from the routed database with the
+# parasitics of a separate extraction; each later pass starts from the database of the
+# pass before with the parasitics that that pass extracted after writing it. Each pass
+# reroutes the nets that it changed, and the reroute moves their loads: on run r75's route
+# one memory output went from 50.8 to 62.0 fF and six pins from under to over the slew
+# limit after the single pass of the time, which could not see them. On run r85's route
+# the second pass took setup from -0.638 to -0.048 ns (3 endpoints of lane 0), which it
+# could not see either, so a third pass repairs from the second's extraction. ECO_INPUT and
+# ECO_OUTPUT name the databases (routed and eco, eco and eco2, eco2 and eco3).
 set input routed
 set output eco
 if {[info exists ::env(ECO_INPUT)]} {
@@ -14,7 +16,7 @@ if {[info exists ::env(ECO_INPUT)]} {
 if {[info exists ::env(ECO_OUTPUT)]} {
   set output $::env(ECO_OUTPUT)
 }
-set input_markers [dict get {routed build/flow/route_drc.rpt eco build/flow/eco_drc.rpt} $input]
+set input_markers [dict get {routed build/flow/route_drc.rpt eco build/flow/eco_drc.rpt eco2 build/flow/eco2_drc.rpt} $input]
 set ::drc_report build/flow/${output}_drc.rpt
 
 # the constraints as after the tree, without the memories' ideal early latency

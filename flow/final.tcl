@@ -1,7 +1,7 @@
 source flow/setup.tcl
 # the constraints as after the tree, without the memories' ideal early latency
 set ::clock_tree_built 1
-open_stage eco2
+open_stage eco3
 set_propagated_clock [all_clocks]
 
 # filler

@@ -5,7 +5,7 @@ source flow/setup.tcl
 # reroutes the nets that it changed, and the reroute moves their loads: on run r75's route
 # one memory output went from 50.8 to 62.0 fF and six pins from under to over the slew
 # limit after the single pass of the time, which could not see them. On run r85's route
-# the second pass took setup from -0.638 to -0.048 ns (3 endpoints of lane 0), which it
+# the second pass took setup from -0.638 to -0.048 ns (3 endpoints), which it
 # could not see either, so a third pass repairs from the second's extraction. ECO_INPUT and
 # ECO_OUTPUT name the databases (routed and eco, eco and eco2, eco2 and eco3).
 set input routed
@@ -43,7 +43,7 @@ if {$markers > $max_markers} {
 }
 
 # parasitics of the routed wires: for the first pass extracted in a session of their own,
-# for the second written by the first pass after its database
+# for each later pass written by the pass before after its database
 # The placement estimate goes first, so that the resizer estimates each net that it
 # changes; with the extracted parasitics alone it times a changed net without its wire
 # (EST-0027), and took out buffers that long nets needed.
@@ -55,7 +55,7 @@ report_tns -digits 3
 
 # slew limit with a margin
 # The reroute of a pass moves the slew of the nets that it touches, and a pass cannot see
-# what its own reroute does, so both passes repair to 90% of the cells' 2.507 ns
+# what its own reroute does, so every pass repairs to 90% of the cells' 2.507 ns
 # (sg13g2 slow corner): on run r75's route six pins moved from under the limit to 2.654 ns.
 # This limit is set in this stage only, so the constraints and views keep the kit's.
 set_max_transition [expr {0.9 * 2.5074}] [current_design]

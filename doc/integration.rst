@@ -60,18 +60,19 @@ nominal extraction rules, and that one file serves every corner, so the
 slow and fast models carry nominal wire parasitics. The three models were
 read back by OpenSTA without error, but none of them has yet been compared
 with flat timing of the block at its corner. They are not yet checked.
-Release 1.1 takes its views from the final database of release run r83
-(commit f0f5a71), which holds both mends of the RTL: back-to-back four-user
+Release 1.2 takes its views from the final database of release run r87
+(commit 2f44aee), which holds both mends of the RTL: back-to-back four-user
 windows at one snapshot per 80 cycles keep their weights, and a negative
 denominator whose carry-save rows end in 15 zero bits is formed in full.
-Its route is clean: no router marker, and DRC and LVS of its GDS pass.
-Slew, capacitance and hold pass at every corner. The block is not signed
-off: that database misses setup at the slow corner by 0.394 ns on 7
-endpoints inside the block, all on one net into the descriptor store's
-field[7] registers that runs through eight fanout buffers in series, and
-that net's last piece breaks an antenna rule. None of these is at a port.
-The views serve integration with those misses named. Release 1.1 replaces
-release 1.0 (commit acc8bfa), whose RTL predates the mends.
+That database is signed off: the sign-off command passed every check on
+it, with setup met at the slow corner by 0.003 ns and hold at the fast
+corner by 0.060 ns, no antenna, no router marker, and DRC and LVS of its
+GDS clean. The setup margin inside the block is thin; the ports' budgets
+are those of the constraints, and the worst paths are inside the inverse
+engine, away from the ports. Each timing model is written in a session
+with its corner alone loaded. Release 1.2 replaces release 1.1 (commit
+f0f5a71), which missed setup by 0.394 ns and left one antenna, and release
+1.0 (commit acc8bfa), whose RTL predates the mends.
 
 Pins
 ----
@@ -164,7 +165,7 @@ analysis (``make power-sources``).
 
 The block's static drop from those crossings to its cells is limited to 3%
 of the supply on each of ``VDD`` and ``VSS``. It was 0.45% on the worse
-rail in release run r83. The chip's own drop from its supply to the
+rail in release run r87. The chip's own drop from its supply to the
 crossings adds to the block's, so the chip must budget its grid on top of
 the 3% that the block may take.
 

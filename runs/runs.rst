@@ -97,4 +97,7 @@ r81  fbbe230   ECO stage, trial    -0.381    -1.6        -0.000  186       10   
 r82  40e219b   route probe         --        --          --      186       13       --          r80_release_mended_rtl.rst
 r83  f0f5a71   GDS, sign-off run   -0.394    -1.3        +0.060  183       0        2,563,624   r83_release_pin_edges.rst
 r84  f0f5a71   ECO stage, trial    -0.437    -1.8        +0.060  210       0        --          r83_release_pin_edges.rst
+r85  648910d   GDS, sign-off run   -0.048    -0.065      +0.060  183       0        2,563,728   r85_release_eco_passes.rst
+r86  648910d   ECO stage, trial    -0.130    -0.192      +0.060  210       0        --          r85_release_eco_passes.rst
+r87  2f44aee   GDS, sign-off PASS  +0.003    0           +0.060  183       0        2,563,927   r85_release_eco_passes.rst
 ===  ========  ==================  ========  ==========  ======  ========  =======  ==========  ======================================

@@ -64,15 +64,17 @@ Release 1.2 takes its views from the final database of release run r87
 (commit 2f44aee), which holds both mends of the RTL: back-to-back four-user
 windows at one snapshot per 80 cycles keep their weights, and a negative
 denominator whose carry-save rows end in 15 zero bits is formed in full.
-That database is signed off: the sign-off command passed every check on
-it, with setup met at the slow corner by 0.003 ns and hold at the fast
-corner by 0.060 ns, no antenna, no router marker, and DRC and LVS of its
-GDS clean. The setup margin inside the block is thin; the ports' budgets
-are those of the constraints, and the worst paths are inside the inverse
-engine, away from the ports. Each timing model is written in a session
-with its corner alone loaded. Release 1.2 replaces release 1.1 (commit
-f0f5a71), which missed setup by 0.394 ns and left one antenna, and release
-1.0 (commit acc8bfa), whose RTL predates the mends.
+The sign-off command passed every check on that database, with setup met at
+the slow corner by 0.003 ns and hold at the fast corner by 0.060 ns, no
+antenna, no router marker, and DRC and LVS of its GDS clean. The block is
+not signed off, because the project's own clock-layers check fails on that
+database (1,577 pieces of clock wire on Metal2 and Metal3). The setup
+margin inside the block is thin; the ports' budgets are those of the
+constraints, and the worst paths are inside the inverse engine, away from
+the ports. Each timing model is written in a session with its corner alone
+loaded. Release 1.2 replaces release 1.1 (commit f0f5a71), which missed
+setup by 0.394 ns and left one antenna, and release 1.0 (commit acc8bfa),
+whose RTL predates the mends.
 
 Pins
 ----

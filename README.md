@@ -23,22 +23,21 @@ databases were taken from run r85 as they were
 to Metal4, SRAM outlines). The sign-off command ran on the final database
 beside the own checks; function figures come from the same runs.
 
-**The block is signed off.** The sign-off command, with `--record`, ended
-`SIGNOFF PASS imbabura_sic: 28 passed` on run r87's database, and it
-wrote `runs/signoff.csv`; with `--release`, on a clean checkout of the
-commit that holds that file, it ended `SIGNOFF PASS imbabura_sic: 29
-passed`. Setup is met at every corner (+0.003 ns at the
-slow corner) and hold too (+0.060 ns at the fast corner). Routing,
-antennas, DRC, LVS, slew, capacitance, IR, the clocks and every function
-check pass. The RTL was frozen at commit 2691483, and commit 9ded5bc
-changed the sequencer's command issue and the engine's negative
-denominator. The RTL passes every bench run, among them twelve
-back-to-back four-user windows.
-One of the project's own checks is still open: the clock-layers check
-finds 1,577 pieces of clock wire on Metal2 and Metal3 near the tree
-buffers' pins (`signoff/pending`). Some stage targets are missed before the
-ECO stage (see the table). `runs/runs.rst` holds the run table and the
-records.
+**The block is not signed off.** The sign-off command passes on release
+run r87's database, but the project's own clock-layers check fails there
+with 1,577 pieces of clock wire on Metal2 and Metal3 near the tree
+buffers' pins, as `signoff/pending` lists. With `--record` the command
+ended `SIGNOFF PASS imbabura_sic: 28 passed` and wrote `runs/signoff.csv`,
+and with `--release`, on a clean checkout of the commit that holds that
+file, it ended `SIGNOFF PASS imbabura_sic: 29 passed`. Setup is met at
+every corner (+0.003 ns at the slow corner) and hold too (+0.060 ns at the
+fast corner). Routing, antennas, DRC, LVS, slew, capacitance, IR, the
+clocks and every function check pass. The RTL was frozen at commit
+2691483, and commit 9ded5bc changed the sequencer's command issue and the
+engine's negative denominator. The RTL passes every bench run, among them
+twelve back-to-back four-user windows. Some stage targets are missed
+before the ECO stage (see the table). `runs/runs.rst` holds the run table
+and the records.
 
 **Release 1.2** is commit 2f44aee with release run r87, whose `views` step
 built the hand-off views. Later commits change comments, records and
@@ -82,15 +81,16 @@ from synthesis through an ECO stage on the routed database to the GDS, the
 hand-off views (`make views`), the integration notes and the project's own
 checks, each seen to fail on a bad input.
 
-Closed as well: sign-off of the layout (SIGNOFF PASS on release run r87,
-commit 2f44aee).
+Closed as well: the sign-off command's pass on release run r87 (commit
+2f44aee).
 
-Open, on release run r87: the clock-layers check (1,577 pieces of clock
-wire on Metal2 and Metal3 near the tree buffers' pins); and, before the ECO
-stage, the stage targets of setup after placement (-0.488 ns against
--0.36 ns), after the tree (-0.821 ns) and after global route (-0.284 ns),
-global-route overflow (183) and detailed routing's markers (3), all on
-run r83's stages, which run r87 kept.
+Open: sign-off of the block, because the clock-layers check fails on
+release run r87 (1,577 pieces of clock wire on Metal2 and Metal3 near the
+tree buffers' pins). Also open, before the ECO stage: the stage targets of
+setup after placement (-0.488 ns against -0.36 ns), after the tree
+(-0.821 ns) and after global route (-0.284 ns), global-route overflow (183)
+and detailed routing's markers (3), all on run r83's stages, which run r87
+kept.
 
 ## Layout of the repository
 
